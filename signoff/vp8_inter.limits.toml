@@ -82,3 +82,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_mb_cycles"
 max = 523
+
+# outline at the freeze: cells after the scan swap and the fifteen SRAMs at 55% utilization, plus the monitor's
+# 300 x 300 um keep-out, in a 1.3:1 rectangle (2899.68 x 2237.76 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 6490000
