@@ -55,8 +55,9 @@ requires in its deliverables. The first five offenders of each kind are printed 
    * - Count
      - What counts
      - Source of the rule
-   * - Clock segments
-     - A wire segment on Metal1 to Metal3 of an upper clock net, unless it lies inside a pin shape of the net
+   * - Clock shapes
+     - A wire, via landing or patch on Metal1 to Metal3 of an upper clock net that does not lie within the footprint
+       of a cell or port pin that the net connects
      - Plan, Clocks and resets (trunk on Metal4 and Metal5 above the leaf buffers)
    * - Unpadded cells
      - A cell with five or more signal pins that has another instance within one site (0.48 um) on either side in its
@@ -71,8 +72,13 @@ requires in its deliverables. The first five offenders of each kind are printed 
 
 A clock net is any net reached from ``clk`` or ``apb_clk`` through buffers, inverters and clock gates, as the slow
 corner's Liberty marks them. It is an upper net when one of its loads is such a cell that itself drives a load. The
-tree builder's dummy loads drive nothing, so they leave a leaf net a leaf. Vias, and the patches that the router adds
-at them, are not segments.
+tree builder's dummy loads drive nothing, so they leave a leaf net a leaf.
+
+Cell pins lie on Metal1, so every upper net has to come down to its pins through Metal2 and Metal3. A shape on
+Metal1 to Metal3 that lies entirely within the footprint of a cell whose pin the net connects, or within the net's
+port pin, is pin access and does not count. Every other shape on those layers counts, whether a wire, the landing of
+a via or a patch that the router adds, because it is routing between cells. The report prints how many shapes it
+took as pin access and the longest of them, so that a long run of wire over a large cell is seen.
 
 Padded cells are those of the cell LEF with five or more pins that are not supplies (19 cells, scan flops among them).
 Fill and decap cells (class CORE SPACER) are not neighbours, while macros are.
@@ -81,8 +87,9 @@ The reserved tracks are those with k mod 9 equal to 3, 4 or 5, where track k lie
 plus 0.42 k um, over the whole die. Each carries an assumed wire of the minimum width (0.20 um). A shape of the block
 must keep from that wire the spacing that the Metal5 spacing table of the technology LEF gives for the wider of the two
 widths and the shape's run along the track: 0.21 um up to a width of 0.39 um, 0.24 um above it for a run over 1 um, and
-0.60 um above a width of 10 um for a run over 10 um. A shape of a clock net keeps twice that (0.42 um for a narrow
-wire). The shapes are the wires and vias of every net, the grid, the block's pins, and the pins and obstructions of
+0.60 um above a width of 10 um for a run over 10 um. A shape of an upper clock net keeps twice that (0.42 um for a
+narrow wire), since the double spacing of the yield rules binds the clock nets above the leaf buffers. Leaf nets keep
+the single spacing. The shapes are the wires and vias of every net, the grid, the block's pins, and the pins and obstructions of
 placed macros. The blockages that the floorplan puts on the reserved strips and on the keep-out are not shapes of the
 block.
 

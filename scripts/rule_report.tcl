@@ -251,44 +251,56 @@ while {[llength $queue]} {
   }
 }
 
-# clock segments below Metal4
-# Segments on Metal1 to Metal3 of an upper clock net count, unless they lie
-# inside a pin shape of the net. Vias and their landing patches do not.
+# clock shapes below Metal4
+# Cell pins lie on Metal1, so an upper clock net must come down to each pin
+# through Metal2 and Metal3. A shape on Metal1 to Metal3 that lies within the
+# footprint of a cell or port pin that the net connects is taken as pin
+# access. Every other shape on those layers, wire, via landing or patch, is
+# routing between cells and counts.
 set low_layers {}
 foreach name {Metal1 Metal2 Metal3} {
   lappend low_layers [$tech findLayer $name]
 }
 set clock_offenders {}
+set access_count 0
+set access_longest 0
+set access_longest_net ""
 dict for {name net} $upper_nets {
-  set pins {}
+  set footprints {}
   foreach iterm [$net getITerms] {
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      lappend pins [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
+    lappend footprints [rect_of [[$iterm getInst] getBBox]]
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend pins [list [$box getTechLayer] {*}[rect_of $box]]
+        lappend footprints [rect_of $box]
       }
     }
   }
   foreach shape [wire_shapes $net] {
     set rect [lassign $shape kind layer]
-    if {$kind ne "segment" || $layer ni $low_layers} continue
+    if {$layer ni $low_layers} continue
     set covered 0
-    foreach pin $pins {
-      if {[lindex $pin 0] eq $layer && [inside $rect [lrange $pin 1 end]]} {
+    foreach footprint $footprints {
+      if {[inside $rect $footprint]} {
         set covered 1
         break
       }
     }
-    if {!$covered} {
-      lappend clock_offenders "$name [$layer getName] [show_rect $rect]"
+    if {$covered} {
+      incr access_count
+      lassign $rect x1 y1 x2 y2
+      set length [expr {max($x2 - $x1, $y2 - $y1)}]
+      if {$length > $access_longest} {
+        set access_longest $length
+        set access_longest_net $name
+      }
+    } else {
+      lappend clock_offenders "$kind of $name [$layer getName] [show_rect $rect]"
     }
   }
 }
+puts "clock pin access: $access_count shapes on Metal1 to Metal3 within a connected footprint, longest [um $access_longest] um ($access_longest_net)"
 
 # padding
 # Cells with five or more signal pins keep one free site on each side in
@@ -356,7 +368,9 @@ dict for {y members} $row_members {
 # reserved tracks and keep-out, in one pass over every shape
 # A minimum-width wire is assumed on every reserved Metal5 track. A shape
 # keeps the spacing that the spacing table gives for its width and run
-# length from that wire, and a clock shape twice that.
+# length from that wire, and a shape of an upper clock net twice that, since
+# the double spacing of the yield rules binds the clock nets above the leaf
+# buffers.
 set metal5 [$tech findLayer Metal5]
 set track_pitch [ord::microns_to_dbu 0.42]
 set track_half [expr {[$metal5 getWidth] / 2}]
@@ -432,14 +446,14 @@ foreach bterm [$block getBTerms] {
       set rect [rect_of $box]
       check_keepout "pin [$bterm getName]" $rect
       if {[$box getTechLayer] eq $metal5} {
-        check_reserved "pin [$bterm getName]" $rect [dict exists $clock_nets [[$bterm getNet] getName]]
+        check_reserved "pin [$bterm getName]" $rect [dict exists $upper_nets [[$bterm getNet] getName]]
       }
     }
   }
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  set clock [dict exists $clock_nets $name]
+  set clock [dict exists $upper_nets $name]
   foreach shape [concat [special_shapes $net] [wire_shapes $net]] {
     set rect [lassign $shape kind layer]
     if {$layer eq $metal5} {
@@ -452,7 +466,7 @@ foreach net [$block getNets] {
 # report
 set counts {}
 foreach {title offenders} [list \
-    "clock segments on Metal1 to Metal3" $clock_offenders \
+    "clock shapes on Metal1 to Metal3 outside pin access" $clock_offenders \
     "padded cells with a neighbour within a site" $padding_offenders \
     "Metal5 shapes too close to a reserved track" $reserved_offenders \
     "objects in the keep-out [show_rect $keepout]" $keepout_offenders] {
@@ -467,7 +481,7 @@ foreach {title offenders} [list \
   }
 }
 lassign $counts clock_count padding_count reserved_count keepout_count
-set summary "clock segments $clock_count, unpadded cells $padding_count, reserved-track shapes $reserved_count, keep-out objects $keepout_count ([dict size $upper_nets] upper clock nets, [dict size $padded] padded cell types)"
+set summary "clock shapes $clock_count, unpadded cells $padding_count, reserved-track shapes $reserved_count, keep-out objects $keepout_count ([dict size $upper_nets] upper clock nets, [dict size $padded] padded cell types)"
 if {$clock_count + $padding_count + $reserved_count + $keepout_count} {
   verdict "FAIL, $summary" 1
 }

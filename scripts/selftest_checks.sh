@@ -41,8 +41,10 @@ expect() {
 }
 
 # rule report
-for kind in bad good; do
-  want=$([ $kind = bad ] && echo fail || echo pass)
+# The trunk case has one upper clock net with a Metal3 wire between two cells
+# and nothing else wrong.
+for kind in bad trunk good; do
+  want=$([ $kind = good ] && echo pass || echo fail)
   expect rule_report_$kind $want "rule report" \
     env RULE_DEF=$cases/rule_report_$kind.def "${tcl[@]}" scripts/rule_report.tcl
 done

@@ -27,9 +27,11 @@ NETS 4 ;
     - clk ( PIN clk ) ( clock_buffer A ) + USE CLOCK
       + ROUTED Metal4 ( 10080 300 ) ( * 9450 )
       NEW Metal4 ( 10080 9450 ) ( 21000 * )
-      NEW Metal5 ( 12000 10500 ) ( 22000 * ) ;
+      NEW Metal5 ( 12000 10500 ) ( 22000 * )
+      NEW Metal3 ( 22940 9240 ) ( 23400 * ) ;
     - clock_leaf ( clock_buffer X ) ( leaf_flop CLK ) ( scan_flop CLK ) + USE CLOCK
-      + ROUTED Metal2 ( 23000 9000 ) ( 35000 * ) ;
+      + ROUTED Metal2 ( 23000 9000 ) ( 35000 * )
+      NEW Metal5 ( 26000 10080 ) ( 35000 * ) ;
     - apb_clk ( PIN apb_clk ) ( apb_flop CLK ) + USE CLOCK
       + ROUTED Metal2 ( 101040 300 ) ( * 9000 ) ;
     - data ( neighbour Y ) ( scan_flop D )
