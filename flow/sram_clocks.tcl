@@ -40,8 +40,11 @@ puts [format "sram clocks: register mean arrival %.3f ns over %d pins, feed targ
 
 # ungated trunk nets of clk
 # The walk from the clk port passes buffers only, so no feed lies behind a
-# clock gate, and a net already at Liberty's fanout limit of 8 is passed over.
+# clock gate. A net's load count includes the leaves added below, so that no
+# net passes Liberty's fanout limit of 8.
+set fanout_limit 8
 set feeds {}
+set feed_loads [dict create]
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -59,10 +62,11 @@ while {[llength $pending]} {
       lappend pending [[$inst findITerm X] getNet]
     }
   }
-  if {$driver eq "" || $loads >= 8} continue
+  if {$driver eq "" || $loads >= $fanout_limit} continue
   set arrival [pin_arrival [get_pins [[$driver getInst] getName]/X]]
   if {$arrival eq ""} continue
   lappend feeds [list $net $arrival {*}[iterm_center $driver]]
+  dict set feed_loads [$net getName] $loads
 }
 puts "sram clocks: [llength $feeds] trunk nets of clk with room for a load"
 
@@ -84,6 +88,7 @@ foreach pin $sram_clock_pins {
   set best_cost 1e9
   foreach feed $feeds {
     lassign $feed net arrival x y
+    if {[dict get $feed_loads [$net getName]] >= $fanout_limit} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $leaf_y)}]
     if {$distance > $feed_reach} continue
     set cost [expr {abs($arrival + $distance * $wire_delay - $target)}]
@@ -96,6 +101,7 @@ foreach pin $sram_clock_pins {
   if {$best eq ""} {
     foreach feed $feeds {
       lassign $feed net arrival x y
+      if {[dict get $feed_loads [$net getName]] >= $fanout_limit} continue
       set distance [expr {abs($x - $pin_x) + abs($y - $leaf_y)}]
       if {$distance < $best_cost} {
         set best_cost $distance
@@ -103,7 +109,11 @@ foreach pin $sram_clock_pins {
       }
     }
   }
+  if {$best eq ""} {
+    error "sram clocks: no trunk net of clk has room for the leaf of [$macro getName]"
+  }
   lassign $best feed_net feed_arrival
+  dict incr feed_loads [$feed_net getName]
 
   set leaf [odb::dbInst_create $block $leaf_master "sram_clock_leaf_$index"]
   set leaf_net [odb::dbNet_create $block "sram_clock_$index"]
