@@ -14,7 +14,7 @@ FAST_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_fast_1p32V_m55C.lib)
 TYPICAL_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_typ_1p20V_25C.lib)
 FLOW_COMMON := flow/setup.tcl flow/geometry.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 
-.PHONY: test all synth floorplan place picture check early cts route eco final gds handoff signoff clean force
+.PHONY: test all synth floorplan place picture check early cts route eco final gds handoff lef clock-insertion signoff clean force
 
 all: place
 
@@ -123,22 +123,54 @@ gds: $(BUILD)/final.gds
 # Each corner's Liberty is written in a session of its own, since a session
 # with several corners gives the fast view the slow clock-to-output.
 HANDOFF := $(BUILD)/handoff
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/views.tcl flow/setup.tcl flow/geometry.tcl
 
-$(HANDOFF)/$(DESIGN).%.views.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(HANDOFF)
+# The timing views take the SDC without its driving cells, which would
+# otherwise be counted into every arc of the timing model.
+$(VIEWS)/$(DESIGN).func.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(HANDOFF)/$(DESIGN).func.views.sdc $(SRAM_VIEWS) $(FAST_VIEWS) $(TYPICAL_VIEWS) flow/views.tcl
-	VIEW_CORNER=$* VIEW_MODE=func $(LAYOUT) -log $(HANDOFF)/$*.log flow/views.tcl > /dev/null
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.odb $(VIEWS)/$(DESIGN).func.sdc $(SRAM_VIEWS) $(FAST_VIEWS) $(TYPICAL_VIEWS) $(VIEW_SCRIPTS)
+	@mkdir -p $(HANDOFF) $(VIEWS)
+	VIEW=timing VIEW_CORNER=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null
 
-$(HANDOFF)/$(DESIGN).shift.sdc: $(BUILD)/final.odb $(HANDOFF)/$(DESIGN).shift.views.sdc flow/views.tcl
-	VIEW_CORNER=slow VIEW_MODE=shift $(LAYOUT) -log $(HANDOFF)/shift.log flow/views.tcl > /dev/null
+# The hand-off SDC is written with every helper resolved on the layout, so it
+# needs no file outside the hand-off. One that sources a file or names an
+# absolute path fails here.
+$(HANDOFF)/$(DESIGN).%.sdc: $(BUILD)/final.odb constraints/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN)_slow.spef $(SRAM_VIEWS) $(VIEW_SCRIPTS)
+	VIEW=constraints VIEW_MODE=$* $(LAYOUT) -log $(VIEWS)/$*.sdc.log flow/views.tcl > /dev/null
+	@if grep -n -E '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"])/[[:alnum:]_.-]+/' $@; then \
+	  echo "$@ names a file outside the hand-off"; rm -f $@; exit 1; fi
+
+$(VIEWS)/$(DESIGN).bloated.lef $(VIEWS)/clearances.txt $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.odb $(VIEW_SCRIPTS)
+	@mkdir -p $(HANDOFF) $(VIEWS)
+	VIEW=abstract $(LAYOUT) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null
+
+# the abstract with the reserved Metal5 strips and the keep-out opened
+$(HANDOFF)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).bloated.lef $(VIEWS)/clearances.txt flow/abstract_lef.py
+	python3 flow/abstract_lef.py $(VIEWS)/$(DESIGN).bloated.lef $(VIEWS)/clearances.txt $@
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).shift.sdc $(HANDOFF)/$(DESIGN).gds
+# clock insertion delay and skew at each corner
+$(VIEWS)/clock_%.txt: $(HANDOFF)/$(DESIGN)_%.spef $(VIEWS)/$(DESIGN).func.sdc scripts/clock_insertion.tcl flow/setup.tcl
+	CLOCK_CORNER=$* CLOCK_SPEF=$< $(LAYOUT) -log $(VIEWS)/clock_$*.log scripts/clock_insertion.tcl > /dev/null
+	grep '^clock ' $(VIEWS)/clock_$*.log > $@
+
+lef: $(HANDOFF)/$(DESIGN).lef
+
+clock-insertion: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).txt)
+	@cat $^
+
+handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN).$(mode).sdc) \
+	$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds clock-insertion
 
 # supply feed points for sign-off, generated from the final layout
 signoff/$(DESIGN).sources.toml: $(BUILD)/final.odb flow/power_sources.tcl
