@@ -7,13 +7,16 @@ SCAN_LAYOUT ?= build/vp8_inter/final.def
 RESET_NETLIST ?= build/vp8_inter/synth.v
 FLOORPLAN_DEF ?= build/vp8_inter/floorplan.def
 PLACED_DEF ?= build/vp8_inter/placed.def
+ABSTRACT_LEF ?= build/vp8_inter/handoff/vp8_inter.lef
+ABSTRACT_DEF ?= build/vp8_inter/final.def
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 CHECK_TCL = openroad -exit -no_init -no_splash
 CHECK_PYTHON = openroad -python -exit -no_splash
 SCAN_FLUSH = tools/scan_flush.sh
 RESET_CHECK = tools/reset_x_check.sh
 
-CHECKS := rule-report current-density scan-flush reset-check utilization
+CHECKS := rule-report current-density scan-flush reset-check utilization abstract-check
 
 .PHONY: own-checks $(CHECKS) checks-selftest
 
@@ -43,6 +46,9 @@ reset-check:
 utilization:
 	$(call run_check,utilization_floorplan,UTIL_DEF=$(FLOORPLAN_DEF) UTIL_STAGE=floorplan $(CHECK_TCL) scripts/utilization.tcl)
 	$(call run_check,utilization_placed,UTIL_DEF=$(PLACED_DEF) UTIL_STAGE=placed $(CHECK_TCL) scripts/utilization.tcl)
+
+abstract-check:
+	$(call run_check,abstract_check,python3 scripts/abstract_check.py $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(TECH_LEF))
 
 checks-selftest:
 	@scripts/selftest_checks.sh $(CHECKS_BUILD)/selftest

@@ -46,6 +46,8 @@ step signoff_function signoff run signoff/vp8_inter.toml --only lock,design,benc
 
 # flow at full size through detailed routing
 step flow make THREADS="$threads" final
+step abstract make THREADS="$threads" lef
+step abstract_check make abstract-check
 step floorplan_check make THREADS="$threads" check
 step early make THREADS="$threads" early
 step signoff_layout signoff run signoff/vp8_inter.toml --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack --out build/signoff/ci-layout

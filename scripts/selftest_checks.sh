@@ -93,5 +93,15 @@ done
 expect utilization_missing fail "utilization" \
   env UTIL_DEF=$cases/absent.def UTIL_STAGE=floorplan "${tcl[@]}" scripts/utilization.tcl
 
+# abstract
+tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+for kind in bad open good; do
+  want=$([ $kind = good ] && echo pass || echo fail)
+  expect abstract_$kind $want "abstract check" \
+    python3 scripts/abstract_check.py $cases/abstract_$kind.lef $cases/abstract_layout.def "$tech_lef"
+done
+expect abstract_missing fail "abstract check" \
+  python3 scripts/abstract_check.py $cases/absent.lef $cases/abstract_layout.def "$tech_lef"
+
 echo "$passed as expected, $failed not"
 [ $failed -eq 0 ]
