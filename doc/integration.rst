@@ -1,9 +1,54 @@
 Integration notes
 =================
 
-``vp8_inter`` is delivered as a hardened block with its GDS, LEF, Liberty views for the slow, typical and fast corners,
-the routed netlist, its parasitics and the SDC of both modes. This chapter states what the chip must provide and what
-it may rely on.
+``vp8_inter`` is delivered as a hardened block of 2899.68 x 2237.76 um on IHP SG13G2. Its signals use Metal1 to
+Metal5, its power grid ends in vertical TopMetal1 straps that are its supply pins, and TopMetal2 is left to the chip.
+``make handoff`` writes the views below from the final layout into ``build/vp8_inter/handoff``. The figures in this
+chapter come from run 04, the layout of commit 0598ee1, unless a table says otherwise.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner and mode
+     - Made from
+   * - Layout
+     - ``vp8_inter.gds``
+     - all
+     - the routed and filled layout merged with the cell and SRAM GDS
+   * - Abstract
+     - ``vp8_inter.lef``
+     - all
+     - the final layout, with its obstruction opened over the chip's clearances (see `Abstract`_)
+   * - Netlist
+     - ``vp8_inter.v``
+     - all
+     - the final layout without fill cells, SRAMs as instances of their macros
+   * - Parasitics
+     - ``vp8_inter_slow.spef``, ``vp8_inter_typical.spef``, ``vp8_inter_fast.spef``
+     - slow with maximum, typical with nominal and fast with minimum RC
+     - one extraction of the final layout, capacitance scaled for each corner (see `Parasitics and timing views`_)
+   * - Timing model
+     - ``vp8_inter_slow.lib``, ``vp8_inter_typical.lib``, ``vp8_inter_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C; SRAMs -55 C); functional mode
+     - the corner's SPEF, the kit's cell and SRAM Liberty of that corner, and the functional SDC without its driving
+       cells
+   * - Constraints
+     - ``vp8_inter.func.sdc``, ``vp8_inter.shift.sdc``
+     - functional and scan shift
+     - the committed SDC of the mode, resolved on the routed clock tree with the slow parasitics
+
+Each timing model is written in a session with only its own corner loaded, because a session with several corners
+gives the fast model the slow clock-to-output. The timing models leave out path exceptions given with ``-through`` or
+``-to``, which can make them tighter than the block. Scan shift has constraints but no timing model.
+
+The hand-off SDC holds plain constraints only. The committed SDC sources sign-off's port-budget helper, and the
+written SDC carries the helper's result instead, as ``-reference_pin`` options on the port delays. ``make`` fails on
+a written SDC that still sources a file or names an absolute path.
 
 Requirements on the chip
 ------------------------
@@ -27,45 +72,238 @@ Requirements on the chip
        interrupted frame, including a partly received macroblock, and restarts at the next frame.
    * - Configuration
      - After a reset of both domains the BASE registers are written and committed before the first frame beat.
-   * - Test
-     - ``test_mode`` is 0 in functional operation. In scan shift both clocks run at 25 MHz, ``test_mode`` is 1 and
-       ``scan_en`` is 1.
+   * - Test mode
+     - ``test_mode`` and ``scan_en`` are 0 in functional operation. In scan shift both clocks run at 25 MHz,
+       ``test_mode`` is 1 and ``scan_en`` is 1.
+   * - Clocks
+     - The chip's clock trees allow for the block's insertion delay in `Clocks at the block's pins`_. ``clk`` and
+       ``apb_clk`` are asynchronous to each other.
    * - Supply feed
-     - The block's supply pins are its TopMetal1 straps (vertical). The chip's TopMetal2 straps (horizontal) cross them
-       and feed the block at every crossing. The static drop figures assume TopMetal2 straps of each net every 100 um
-       over the block, VDD and VSS alternating 50 um apart.
-   * - Metal5 reservation
-     - Metal5 tracks with k mod 9 equal to 3, 4 or 5 (track 0 on the lower edge of the first row, 0.42 um pitch) are
-       free of block shapes over the whole die, with spacing kept to a minimum-width wire on each of them, for the
-       chip's feedthroughs and the monitor's sense wires. The chip may route on them at minimum width.
+     - The block's supply pins are its TopMetal1 straps, 5 um wide and running the full height of the die except over
+       the keep-out. Each net has a strap every 50.4 um, and VDD and VSS alternate 25.2 um apart. The chip's TopMetal2
+       straps cross them and feed the block at every crossing of the same net. The static drop figures assume
+       TopMetal2 straps of each net every 100 um over the block, VDD at 25 um from the lower edge and VSS 50 um above
+       each VDD strap.
+   * - Reserved Metal5 tracks
+     - Metal5 tracks with k mod 9 equal to 3, 4 or 5 (track 0 on the lower edge of the first row at y 7.56 um, 0.42 um
+       pitch) are kept free of block shapes over the whole width, with spacing kept to a minimum-width wire on each of
+       them. They are for the chip's feedthroughs and the monitor's sense wires. The chip places the block so that its
+       Metal5 tracks continue these, and routes on them at minimum width.
    * - Keep-out
-     - A 300 x 300 um area centred at 60% of the block's width and 40% of its height holds nothing of the block, for
-       the chip's process and temperature monitor.
+     - The 300 x 300 um square centred at 60% of the block's width and 40% of its height (x 1589.81 to 1889.81 um, y
+       745.10 to 1045.10 um) holds nothing of the block on any layer. The block keeps the square widened to its grid
+       free (x 1589.76 to 1890.24 um, y 745.08 to 1045.38 um), and the chip's process and temperature monitor stands
+       in it.
    * - TopMetal2
-     - The block uses no TopMetal2.
+     - The block uses no TopMetal2, and its abstract leaves the layer open.
 
 Pins
 ----
+
+Every signal pin lies on the die edge, 0.2 um wide and 0.72 um deep. The spans below are those of the pin shapes in
+the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Edge
+     - Edge and layer
+     - Span
      - Outside budget
    * - Header stream ``hdr_*``
-     - east, lower half
+     - east, Metal3
+     - y 20.48 to 813.64 um
      - 3.5 ns
    * - Prediction stream ``pred_*``
-     - east, upper half
+     - east, Metal3
+     - y 1119.20 to 1276.48 um
      - 3.1 ns
    * - AXI4 read master ``m_axi_*``
-     - north, x 2.30 to 2.94 mm
+     - north, Metal2
+     - x 2260.22 to 2432.26 um
      - 4.3 ns, 50 fF load
-   * - APB3 ``apb_*``, test ``test_mode``, ``scan_*``, clocks and resets
-     - south
+   * - APB3 ``apb_*``, ``test_mode``, ``scan_*``, clocks and resets
+     - south, Metal2
+     - x 1600.70 to 2154.82 um
      - 8 ns
 
-Every port is budgeted from the mean clock arrival at the block's registers, with an ``sg13g2_buf_4`` driver and a
-20 fF load unless stated. The constant AXI outputs (``m_axi_arlen`` = 31, ``m_axi_arsize`` = 4, ``m_axi_arburst`` = 1)
-are driven by tie cells.
+The floorplan allows the AXI pins the north edge from x 2259.68 um to the east corner, and pin placement packs them
+into its western 172 um. Every port is budgeted from the mean clock arrival at the block's registers, with an
+``sg13g2_buf_4`` driver and a 20 fF load unless stated. The constant AXI outputs (``m_axi_arlen`` = 31,
+``m_axi_arsize`` = 4, ``m_axi_arburst`` = 1) are driven by tie cells.
+
+Abstract
+--------
+
+The abstract closes every layer that the block uses, Metal1 to Metal5 and TopMetal1, over the whole die, except in
+two kinds of clearance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clearance
+     - Layers
+     - Extent
+   * - Keep-out
+     - all
+     - x 1589.76 to 1890.24 um, y 745.08 to 1045.38 um
+   * - Reserved strip, one in each row
+     - Metal5
+     - the full width, from 0.34 um below track 3 to 0.34 um above track 5 of the row, 1.52 um high (592 strips)
+
+A strip's margin is the wire's half width (0.10 um) and the 0.24 um that the technology LEF's spacing table gives the
+obstruction between two strips, which is wider than 0.39 um and runs along the whole track. The block's own Metal5
+wires on tracks 2 and 6 lie 0.22 um from a reserved wire, which their width of 0.20 um allows, so the outer 0.02 um
+of such a wire lies outside the obstruction. The supply pins' TopMetal1 shapes lie under the TopMetal1 obstruction, as the
+abstract writer gives them. No pin lies in a clearance.
+
+``flow/views.tcl`` computes the clearances as the floorplan does and writes the bloated abstract, and
+``flow/abstract_lef.py`` cuts its obstruction around them. ``make abstract-check`` runs
+``scripts/abstract_check.py`` on the result, which fails on any obstruction or pin shape that comes closer to a
+reserved track than the spacing table allows for its width and run, on any shape over the exact keep-out square on
+any layer, on any shape on TopVia2 or TopMetal2, and on a block layer left open outside its clearances. It runs in CI
+after the flow and in ``make signoff``.
+
+.. list-table:: Abstract check on run 04's layout
+   :header-rows: 1
+
+   * - Abstract
+     - Reserved-track shapes
+     - Keep-out shapes
+     - TopMetal2 shapes
+     - Closed
+   * - As the writer gives it (before)
+     - 1
+     - 7
+     - 1
+     - every layer over the whole die
+   * - With the clearances opened (``make handoff``)
+     - 0
+     - 0
+     - 0
+     - Metal5 59.0% of the die, the other block layers 98.6%
+
+The abstract was read back by OpenROAD's ``read_lef`` (498 pins, 694 obstruction rectangles). In a scratch top-level
+layout, not kept in the project, the block was placed on the top's Metal5 track grid and three nets were routed from
+the west to the east edge of the top on tracks 3, 4 and 5 of one row. The router took each straight across the block
+on Metal5 with no violation, where with the bloated abstract all three went around the block. A TopMetal2 grid of
+that top connected to the block's TopMetal1 pins with 2,472 vias. The keep-out was not routed through in that layout.
+
+Parasitics and timing views
+---------------------------
+
+The kit carries one set of extraction rules for IHP SG13G2, its nominal one, and its flow names no minimum or maximum
+set. The parasitics are therefore formed as sign-off forms them. The final layout is extracted once with the nominal
+rules and the technology LEF's cut resistance (20 ohm a cut on Via1 to Via4), and each corner's SPEF scales every
+capacitance through its header unit. The resistance stays nominal at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - RC
+     - Capacitance factor
+   * - slow
+     - maximum
+     - 1.12
+   * - typical
+     - nominal
+     - 1.00
+   * - fast
+     - minimum
+     - 0.88
+
+The slow and fast RC are estimates, since they come from a scale and not from extracted corner rules. On run 04's
+layout the typical SPEF sums to 1152.8 pF of net capacitance and 20.07 Mohm of resistance, against 1117.4 pF and
+20.18 Mohm in sign-off's own extraction of the same layout (3.2% more capacitance, 0.6% less resistance).
+
+Clocks at the block's pins
+--------------------------
+
+``make clock-insertion`` runs ``scripts/clock_insertion.tcl`` on the final layout with each corner's SPEF, one corner
+a session. It reports the arrival of the rising edge at every register clock pin, from an ideal edge at the block's
+clock pin and without the SDC's derates, so the figures are the layout's own. The SRAM clock pins are listed apart,
+because their clocks are taken from an earlier branch of the tree on purpose. Skew is the spread of the arrivals in a
+group.
+
+.. list-table:: Clock insertion delay in ns, run 04's layout
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Count
+     - Least
+     - Mean
+     - Most
+     - Skew
+   * - slow
+     - ``clk`` flops
+     - 14,745
+     - 1.788
+     - 1.937
+     - 2.126
+     - 0.338
+   * - slow
+     - ``clk`` SRAMs
+     - 15
+     - 1.064
+     - 1.164
+     - 1.485
+     - 0.421
+   * - slow
+     - ``apb_clk`` flops
+     - 418
+     - 0.598
+     - 0.618
+     - 0.633
+     - 0.034
+   * - typical
+     - ``clk`` flops
+     - 14,745
+     - 1.176
+     - 1.276
+     - 1.420
+     - 0.244
+   * - typical
+     - ``clk`` SRAMs
+     - 15
+     - 0.708
+     - 0.787
+     - 1.011
+     - 0.303
+   * - typical
+     - ``apb_clk`` flops
+     - 418
+     - 0.393
+     - 0.403
+     - 0.416
+     - 0.023
+   * - fast
+     - ``clk`` flops
+     - 14,745
+     - 0.817
+     - 0.895
+     - 1.014
+     - 0.197
+   * - fast
+     - ``clk`` SRAMs
+     - 15
+     - 0.505
+     - 0.569
+     - 0.733
+     - 0.228
+   * - fast
+     - ``apb_clk`` flops
+     - 418
+     - 0.272
+     - 0.283
+     - 0.296
+     - 0.023
+
+The slow and fast figures rest on the scaled capacitance above and are estimates in the same sense.
+
+What was run
+------------
+
+On run 04's layout, ``make handoff`` wrote every view above, and the abstract check passed. The timing models were
+not read into a chip-level timing run, and the hand-off SDC was not read back by sign-off.
