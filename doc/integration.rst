@@ -186,8 +186,9 @@ after the flow and in ``make signoff``.
 The abstract was read back by OpenROAD's ``read_lef`` (498 pins, 694 obstruction rectangles). In a scratch top-level
 layout, not kept in the project, the block was placed on the top's Metal5 track grid and three nets were routed from
 the west to the east edge of the top on tracks 3, 4 and 5 of one row. The router took each straight across the block
-on Metal5 with no violation, where with the bloated abstract all three went around the block. A TopMetal2 grid of
-that top connected to the block's TopMetal1 pins with 2,472 vias. The keep-out was not routed through in that layout.
+on Metal5 with no violation, where with the bloated abstract all three went around the block. A buffer placed in the keep-out, standing in for the monitor, was joined to
+the top's west and east edges over reserved tracks, with its vias and its Metal1 to Metal3 wires inside the keep-out,
+again with no violation. A TopMetal2 grid of that top connected to the block's TopMetal1 pins with 2,472 vias.
 
 Parasitics and timing views
 ---------------------------
