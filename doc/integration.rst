@@ -157,6 +157,7 @@ wires on tracks 2 and 6 lie 0.22 um from a reserved wire, which their width of 0
 of such a wire lies outside the obstruction. The supply pins' TopMetal1 shapes lie under the TopMetal1 obstruction, as the
 abstract writer gives them. No pin lies in a clearance.
 
+The abstract writer closes each used layer over the whole die and has no option to leave a region open. Therefore
 ``flow/views.tcl`` computes the clearances as the floorplan does and writes the bloated abstract, and
 ``flow/abstract_lef.py`` cuts its obstruction around them. ``make abstract-check`` runs
 ``scripts/abstract_check.py`` on the result, which fails on any obstruction or pin shape that comes closer to a
