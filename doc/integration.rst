@@ -194,10 +194,12 @@ again with no violation. A TopMetal2 grid of that top connected to the block's T
 Parasitics and timing views
 ---------------------------
 
-The kit carries one set of extraction rules for IHP SG13G2, its nominal one, and its flow names no minimum or maximum
-set. The parasitics are therefore formed as sign-off forms them. The final layout is extracted once with the nominal
-rules and the technology LEF's cut resistance (20 ohm a cut on Via1 to Via4), and each corner's SPEF scales every
-capacitance through its header unit. The resistance stays nominal at every corner.
+The kit's flow names one set of extraction rules for IHP SG13G2, its nominal one, which the layout platform also
+carries. The kit holds minimum and maximum rule files derived for another extractor too, but its flow leaves them
+unused, and so does sign-off. The parasitics are therefore formed as sign-off forms them. Each corner's session
+extracts the final layout with the nominal rules and the technology LEF's cut resistance (20 ohm a cut on Via1 to
+Via4), and the corner's SPEF scales every capacitance through its header unit. The resistance stays nominal at every
+corner.
 
 .. list-table::
    :header-rows: 1
