@@ -309,5 +309,28 @@ The slow and fast figures rest on the scaled capacitance above and are estimates
 What was run
 ------------
 
-On run 04's layout, ``make handoff`` wrote every view above, and the abstract check passed. The timing models were
-not read into a chip-level timing run, and the hand-off SDC was not read back by sign-off.
+On run 04's layout, ``make handoff`` wrote every view above, and the abstract check passed. Each hand-off SDC was
+read back in OpenSTA with the hand-off netlist, the slow SPEF and the slow Liberty of the cells and SRAMs, and every
+name in it matched. Only the two reset ports have no input delay, as in the committed SDC, which bounds them by
+``set_max_delay`` instead.
+
+.. list-table:: Slow corner from the hand-off views, against sign-off (run 04)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slack, hand-off views
+     - Setup slack, sign-off
+     - Hold slack, hand-off views
+     - Hold slack, sign-off
+   * - functional
+     - +0.214 ns
+     - +0.224 ns
+     - +0.405 ns
+     - +0.392 ns
+   * - scan shift
+     - +1.569 ns
+     - +1.620 ns
+     - +0.320 ns
+     - +0.315 ns
+
+The timing models were loaded by OpenSTA but not used in a chip-level timing run.
