@@ -153,9 +153,9 @@ two kinds of clearance:
 
 A strip's margin is the wire's half width (0.10 um) and the 0.24 um that the technology LEF's spacing table gives the
 obstruction between two strips, which is wider than 0.39 um and runs along the whole track. The block's own Metal5
-wires on tracks 2 and 6 lie 0.22 um from a reserved wire, which their width of 0.20 um allows, so the outer 0.02 um
-of such a wire lies outside the obstruction. The supply pins' TopMetal1 shapes lie under the TopMetal1 obstruction, as the
-abstract writer gives them. No pin lies in a clearance.
+wires on tracks 2 and 6 lie 0.22 um from a reserved wire, which their width of 0.20 um allows, so the outer 0.02 um of
+such a wire lies outside the obstruction. The supply pins' TopMetal1 shapes lie under the TopMetal1 obstruction, as
+the abstract writer gives them. No pin lies in a clearance.
 
 The abstract writer closes each used layer over the whole die and has no option to leave a region open. Therefore
 ``flow/views.tcl`` computes the clearances as the floorplan does and writes the bloated abstract, and
@@ -173,7 +173,7 @@ after the flow and in ``make signoff``.
      - Keep-out shapes
      - TopMetal2 shapes
      - Closed
-   * - As the writer gives it (before)
+   * - As the flow wrote it before, with the floorplan's obstructions
      - 1
      - 7
      - 1
@@ -187,9 +187,10 @@ after the flow and in ``make signoff``.
 The abstract was read back by OpenROAD's ``read_lef`` (498 pins, 694 obstruction rectangles). In a scratch top-level
 layout, not kept in the project, the block was placed on the top's Metal5 track grid and three nets were routed from
 the west to the east edge of the top on tracks 3, 4 and 5 of one row. The router took each straight across the block
-on Metal5 with no violation, where with the bloated abstract all three went around the block. A buffer placed in the keep-out, standing in for the monitor, was joined to
-the top's west and east edges over reserved tracks, with its vias and its Metal1 to Metal3 wires inside the keep-out,
-again with no violation. A TopMetal2 grid of that top connected to the block's TopMetal1 pins with 2,472 vias.
+on Metal5 with no violation, where with the bloated abstract all three went around the block. A buffer placed in the
+keep-out, standing in for the monitor, was joined to the top's west and east edges over reserved tracks, with its vias
+and its Metal1 to Metal3 wires inside the keep-out, again with no violation. A TopMetal2 grid of that top connected to
+the block's TopMetal1 pins with 2,472 vias.
 
 Parasitics and timing views
 ---------------------------
