@@ -94,7 +94,7 @@ route: $(BUILD)/route.odb
 
 # last repairs on the routed layout
 $(BUILD)/eco.sum: $(BUILD)/route.odb force
-	$(call input_sum,$(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(FAST_VIEWS) flow/eco.tcl flow/padding.tcl)
+	$(call input_sum,$(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(FAST_VIEWS) flow/eco.tcl flow/reserved_eco.tcl flow/padding.tcl)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null

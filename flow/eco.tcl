@@ -74,6 +74,28 @@ if {!$router_violations && ($setup_misses || $hold_misses || $slew_misses || $ca
   check_antennas
 }
 
+source flow/reserved_eco.tcl
+
+# clock nets over Liberty's fanout limit
+# Repair does not buffer clock nets, so a clock net over 8 loads here comes
+# from the tree or the SRAM feeds and is reported for sign-off's electrical
+# check.
+set clock_fanout_misses 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    puts "eco: clock net [$net getName] drives $loads pins"
+    incr clock_fanout_misses
+  }
+}
+puts "eco: clock nets over a fanout of 8: $clock_fanout_misses"
+
 save_stage eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
