@@ -51,6 +51,12 @@ def deltas_due(mode, split_type, partition_modes):
     return 0
 
 
+def window(version, x, y, size, vector):
+    """Left, top, columns and rows of the reference pixels fetched for a block of size pixels at (x, y)."""
+    lead, extra = (2, 5) if version == 0 else (0, 1)
+    return x + (vector[1] >> 3) - lead, y + (vector[0] >> 3) - lead, size + extra, size + extra
+
+
 class Frame:
     def __init__(self, word, bases, epochs, planes):
         self.width = field(word, 0, 8)

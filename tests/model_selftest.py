@@ -184,6 +184,17 @@ class Formats(unittest.TestCase):
     def test_tile_address(self):
         self.assertEqual(memory.tile_address(0x20000000, 48, 33, 17), 0x20000000 + 3 * 512 + 32 + 1)
 
+    def test_banks(self):
+        # word 1 of an odd row; beat 3 carries words 2 and 3 of tile row 1
+        self.assertEqual(memory.bank_of(40, 7), 5)
+        self.assertEqual(memory.beat_banks(3), {6, 7})
+        self.assertEqual(memory.beat_banks(28), {0, 1})
+        # a 21-pixel row from x = 6 spans words 0 to 3, and one far right of a 48-pixel plane reads only its last word
+        self.assertEqual(memory.window_banks(64, 16, 6, 0, 21, 1), [{0, 1, 2, 3}])
+        self.assertEqual(memory.window_banks(48, 16, 500, 2, 21, 2), [{1}, {5}])
+        self.assertEqual(engine.window(0, 16, 8, 4, (-16, 24)), (17, 4, 9, 9))
+        self.assertEqual(engine.window(1, 16, 8, 16, (-16, 24)), (19, 6, 17, 17))
+
     def test_beats(self):
         word = engine.frame_beat(11, 9, 3, 1, 1, 0, 3, 2, 1)
         self.assertEqual(word, (1 << 62) | 11 | 9 << 8 | 3 << 16 | 1 << 18 | 1 << 19 | 3 << 21 | 2 << 23 | 1 << 25)
