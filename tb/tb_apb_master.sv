@@ -30,6 +30,12 @@ module tb_apb_master
   logic noise = 1'b0;
   logic [31:0] rng;
 
+  // reads of two registers in turn, each setup phase right after the previous access phase
+  logic chain = 1'b0;
+  logic [11:0] chain_address [2];
+  int chain_length = 0;
+  logic [31:0] chain_data[$];
+
   // rng is seeded in this block because, seeded at its declaration, it kept the idle noise at zero in
   // Verilator
   initial begin
@@ -44,7 +50,22 @@ module tb_apb_master
   always @(posedge clk) begin
     if (psel && penable) begin
       waited++;
-      if (pready === 1'b1) begin
+      if (pready === 1'b1 && chain) begin
+        if (pslverr)
+          fail($sformatf("APB read of %03h answered pslverr", paddr));
+        chain_data.push_back(prdata);
+        transfers++;
+        waited = 0;
+        if (chain_data.size() < chain_length) begin
+          penable <= 1'b0;
+          paddr <= chain_address[chain_data.size() % 2];
+        end else begin
+          psel <= 1'b0;
+          penable <= 1'b0;
+          chain = 1'b0;
+          idle_left = random_range(rng, 0, 2);
+        end
+      end else if (pready === 1'b1) begin
         response_data = prdata;
         response_error = pslverr;
         psel <= 1'b0;
@@ -57,6 +78,12 @@ module tb_apb_master
       end
     end else if (psel) begin
       penable <= 1'b1;
+    end else if (chain && idle_left == 0) begin
+      psel <= 1'b1;
+      pwrite <= 1'b0;
+      paddr <= chain_address[0];
+      noise = 1'b0;
+      waited = 0;
     end else if (request && idle_left == 0) begin
       psel <= 1'b1;
       pwrite <= request_write;
@@ -87,6 +114,17 @@ module tb_apb_master
     wait (!request);
     read_data = response_data;
     error = response_error;
+  endtask
+
+  // count reads, alternately of first and second, into chain_data
+  task automatic read_alternately(input logic [11:0] first, input logic [11:0] second, input int count);
+    wait (!request && !chain);
+    chain_address[0] = first;
+    chain_address[1] = second;
+    chain_length = count;
+    chain_data.delete();
+    chain = 1'b1;
+    wait (!chain);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, output logic error);

@@ -26,7 +26,7 @@ package tb_pkg;
   // case file limits
   localparam int MAX_HEADER_BEATS = 16384;
   localparam int MAX_EXPECT_BEATS = 32768;
-  localparam int MAX_FRAMES = 64;
+  localparam int MAX_FRAMES = 256;
 
   function automatic void fail(input string reason);
     $display("BENCH FAIL %s", reason);

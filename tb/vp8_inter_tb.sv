@@ -756,6 +756,111 @@ module vp8_inter_tb;
     finish_run();
   endtask
 
+  // Status snapshots in mid-traffic. ERROR_COUNT dates a snapshot, because a beat discarded at edge n is counted
+  // from the snapshot taken at edge n + 3, and the last frames of the protocol case discard one beat a cycle around
+  // each frame beat. A frame beat accepted at edge n by an idle engine keeps it busy in the snapshots taken at edges
+  // n + 2 to n + 6.
+  localparam int COUNT_DELAY = 3;
+  localparam int FRAME_BUSY_FIRST = 2;
+  localparam int FRAME_BUSY_LAST = 6;
+  localparam int SNAPSHOT_OFFSETS = 9;
+
+  logic snapshot_phase = 1'b0;
+  longint discard_edges[$];
+  longint frame_edges[$];
+  int snapshot_checks [SNAPSHOT_OFFSETS];
+
+  always @(posedge clk) begin
+    if (snapshot_phase && hdr_valid && hdr_ready) begin
+      if (hdr_data[63:62] == KIND_FRAME)
+        frame_edges.push_back(cycle);
+      else
+        discard_edges.push_back(cycle);
+    end
+  end
+
+  // edges since the latest frame beat, or -1 before the first
+  function automatic longint frame_offset(input longint moment);
+    for (int i = frame_edges.size() - 1; i >= 0; i--)
+      if (frame_edges[i] <= moment)
+        return moment - frame_edges[i];
+    return -1;
+  endfunction
+
+  function automatic logic frame_busy(input longint moment);
+    longint offset;
+    offset = frame_offset(moment);
+    return offset >= FRAME_BUSY_FIRST && offset <= FRAME_BUSY_LAST;
+  endfunction
+
+  // a snapshot that counts the first counted discards of the phase was taken between the edge that counts the last
+  // of them and the edge that would count the next
+  function automatic void check_snapshot(input int counted, input logic idle);
+    longint first;
+    longint last;
+    logic busy;
+    if (counted <= 0 || counted >= discard_edges.size())
+      return;
+    first = discard_edges[counted - 1] + COUNT_DELAY;
+    last = discard_edges[counted] + COUNT_DELAY - 1;
+    busy = frame_busy(first);
+    for (longint moment = first + 1; moment <= last; moment++)
+      if (frame_busy(moment) != busy)
+        return;
+    if (idle == busy)
+      fail($sformatf("STATUS reads engine idle %b in a snapshot taken at edge %0d to %0d, %0d edges after a frame beat",
+                     idle, first, last, frame_offset(first)));
+    for (longint moment = first; moment <= last; moment++)
+      if (frame_offset(moment) >= 0 && frame_offset(moment) < SNAPSHOT_OFFSETS)
+        snapshot_checks[frame_offset(moment)]++;
+  endfunction
+
+  // A STATUS read between two equal ERROR_COUNT reads comes from the same snapshot, because the count rises from
+  // one snapshot to the next while the discarded beats flow. The reads follow each other without a gap.
+  localparam int CHAIN_READS = 65;
+
+  task automatic snapshot_reads(input int base);
+    while (snapshot_phase) begin
+      u_apb.read_alternately(REG_ERROR_COUNT, REG_STATUS, CHAIN_READS);
+      for (int i = 1; i + 1 < CHAIN_READS; i += 2)
+        if (u_apb.chain_data[i - 1] == u_apb.chain_data[i + 1])
+          check_snapshot(int'(u_apb.chain_data[i + 1][31:16]) - base, u_apb.chain_data[i][STATUS_IDLE]);
+    end
+  endtask
+
+  // the trailing frames without predictions are sent without a gap while STATUS and ERROR_COUNT are read
+  task automatic run_protocol();
+    int first;
+    int base;
+    string counts;
+    start_up();
+    first = frame_count;
+    while (first > 1 && frame_beats[first - 1] == 0)
+      first--;
+    stream(0, first - 1);
+    wait_drained();
+    repeat (100) @(posedge clk);
+    base = u_parser.discarded;
+    for (int i = 0; i < SNAPSHOT_OFFSETS; i++)
+      snapshot_checks[i] = 0;
+    snapshot_phase = 1'b1;
+    fork
+      begin
+        u_header.send(frame_header[first], u_header.beat_count - 1);
+        snapshot_phase = 1'b0;
+      end
+      snapshot_reads(base);
+    join
+    counts = "";
+    for (int i = 0; i < SNAPSHOT_OFFSETS; i++)
+      counts = {counts, $sformatf(" %0d", snapshot_checks[i])};
+    $display("NOTE snapshots checked 0 to %0d edges after a frame beat:%s", SNAPSHOT_OFFSETS - 1, counts);
+    for (int i = 0; i < SNAPSHOT_OFFSETS; i++)
+      if (snapshot_checks[i] == 0)
+        fail($sformatf("no snapshot dated %0d edges after a frame beat", i));
+    finish_run();
+  endtask
+
   task automatic run_axi_stress();
     u_memory.set_timing(1, 300, 20, seed);
     u_memory.set_stalls(3, 100, 1000);
@@ -1070,7 +1175,8 @@ module vp8_inter_tb;
         u_memory.set_timing(150, 150, 0, seed);
         run_frames();
       end
-      "split_edges", "bilinear", "protocol": run_plain();
+      "split_edges", "bilinear": run_plain();
+      "protocol": run_protocol();
       "axi_stress": run_axi_stress();
       "commit": begin
         u_memory.set_timing(100, 200, 0, seed);
