@@ -48,6 +48,10 @@ module tb_axi_memory
   int accepted = 0;
   int error_bursts = 0;
 
+  // beats offered since the start, and a limit below which the bench can hold the rest back
+  longint offered = 0;
+  longint offer_limit = -1;
+
   int beat = 0;
   int stall_left = 0;
   logic error_seen = 1'b0;
@@ -127,7 +131,9 @@ module tb_axi_memory
       end
 
       if (taken || !rvalid) begin
-        if (bursts.size() > 0 && cycle >= bursts[0].due && random_range(rng, 1, 100) > gap_pct) begin
+        if (bursts.size() > 0 && cycle >= bursts[0].due && (offer_limit < 0 || offered < offer_limit) &&
+            random_range(rng, 1, 100) > gap_pct) begin
+          offered++;
           rvalid <= 1'b1;
           rdata <= beat_data(bursts[0].address, beat);
           rlast <= (beat == 31);

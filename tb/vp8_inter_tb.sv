@@ -716,16 +716,17 @@ module vp8_inter_tb;
     finish_run();
   endtask
 
-  // split and unsplit frames, from the first to the last macroblock completed in each
+  // split and unsplit frames, from the first to the last macroblock completed in each, then the bank probe on
+  // the last frame
   task automatic run_throughput();
     logic found_unsplit;
     logic found_split;
     found_unsplit = 1'b0;
     found_split = 1'b0;
     start_up();
-    stream(0, frame_count - 1);
+    stream(0, frame_count - 2);
     wait_drained();
-    for (int f = 0; f < frame_count; f++) begin
+    for (int f = 0; f < frame_count - 1; f++) begin
       int split;
       int unsplit;
       int figure;
@@ -753,7 +754,108 @@ module vp8_inter_tb;
     end
     if (!found_unsplit || !found_split)
       fail("the throughput case needs one frame of unsplit and one of split macroblocks");
+    bank_probe(frame_count - 1);
     finish_run();
+  endtask
+
+  // bank probe timing
+  longint pred_beats = 0;
+  int timed_header = -1;
+  longint timed_beat = -1;
+  longint timed_accepted = 0;
+  longint timed_delivered = 0;
+  longint last_request = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && hdr_valid && hdr_ready && hdr_index == timed_header)
+      timed_accepted = cycle;
+    if (rst_n && pred_valid && pred_ready) begin
+      pred_beats++;
+      if (pred_beats == timed_beat)
+        timed_delivered = cycle;
+    end
+    if (rst_n && m_axi_arvalid && m_axi_arready)
+      last_request = cycle;
+  end
+
+  function automatic int macroblock_beat(input int frame, input int number);
+    int seen;
+    seen = 0;
+    for (int i = frame_header[frame] + 1; i <= frame_end(frame); i++) begin
+      if (u_header.beat(i)[63:62] != KIND_MB)
+        continue;
+      if (seen == number)
+        return i;
+      seen++;
+    end
+    fail($sformatf("frame %0d has no macroblock %0d", frame, number));
+    return 0;
+  endfunction
+
+  // a quarter cycle after an edge, when every clocked process has run
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // One pass over the probe frame. The first macroblock is predicted before the rest is offered. The fills that
+  // follow then stop after beat 2 of the first burst until the second macroblock's first prediction beat, but for
+  // beat 3, which is released delay cycles after that burst's read request unless delay is negative. Span is the
+  // time from the second macroblock beat to its first prediction beat, request the time to the read request.
+  task automatic probe_pass(input int frame, input int delay, output longint span, output longint request);
+    int second;
+    int reads;
+    second = macroblock_beat(frame, 1);
+    set_epochs(frame);
+    timed_header = second;
+    timed_beat = pred_beats + 25;
+    u_header.send(frame_header[frame], second - 1);
+    do
+      next_cycle();
+    while (pred_beats < timed_beat - 1 || u_memory.outstanding() > 0);
+    reads = u_memory.accepted;
+    u_memory.offer_limit = u_memory.offered + 3;
+    fork
+      u_header.send(second, frame_end(frame));
+    join_none
+    do
+      next_cycle();
+    while (u_memory.accepted == reads);
+    if (delay >= 0) begin
+      repeat (delay)
+        next_cycle();
+      u_memory.offer_limit++;
+    end
+    while (pred_beats < timed_beat)
+      next_cycle();
+    u_memory.offer_limit = -1;
+    while (u_header.busy())
+      next_cycle();
+    wait_drained();
+    span = timed_delivered - timed_accepted;
+    request = last_request - timed_accepted;
+  endtask
+
+  // A fill beat must not delay a row that reads neither of its banks. The second macroblock's rows read bank 5 or
+  // bank 4 alone and beat 3 writes banks 6 and 7, so its timing must not change wherever beat 3 falls between the
+  // read request and its first prediction beat.
+  task automatic bank_probe(input int frame);
+    longint baseline;
+    longint request;
+    longint span;
+    u_memory.set_timing(2, 2, 0, seed);
+    probe_pass(frame, -1, baseline, request);
+    if (request <= 0 || request >= baseline)
+      fail($sformatf("bank probe: read request %0d cycles after the second macroblock, its first beat after %0d",
+                     request, baseline));
+    for (int delay = 0; request + delay < baseline; delay++) begin
+      probe_pass(frame, delay, span, request);
+      if (span != baseline)
+        fail($sformatf("bank probe: beat 3 (banks 6 and 7) released %0d cycles after its read request moves the first beat of a macroblock that reads banks 4 and 5 from %0d to %0d cycles",
+                       delay, baseline, span));
+    end
+    $display("NOTE bank probe: first beat %0d cycles after the macroblock beat, beat 3 released in each of %0d cycles",
+             baseline, baseline - request);
   endtask
 
   // Status snapshots in mid-traffic. ERROR_COUNT dates a snapshot, because a beat discarded at edge n is counted

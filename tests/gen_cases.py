@@ -7,6 +7,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import engine
+from model import memory
 from model import vectors as mv
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -409,7 +410,37 @@ def throughput():
     for _ in range(48):
         case.random_split(mv.SPLIT_4X4, weights=(3, 3, 2, 8), target=near_target, reference=mv.LAST)
     case.end_frame()
+
+    bank_probe(case, epochs)
     return case
+
+
+def bank_probe(case, epochs):
+    """A 5 x 1 bilinear frame whose first two macroblocks point far beyond the bottom right corner.
+
+    Every row of their windows replicates the corner pixel, so a luma row reads bank 5 alone and a chroma row bank 4
+    alone. The first macroblock fills the three tiles, the second hits on them, and the third misses on three other
+    tiles, whose fills the testbench times against the second one's reads. Beat 3 of a burst writes banks 6 and 7.
+    """
+    width = 5
+    version = 1
+    case.start_frame(width, 1, epochs, **random_frame_fields(case.rng, (0, 1, 2), version))
+    far = (8 * 40, 8 * 120)
+    for _ in range(2):
+        x, y = case.block_origin()
+        case.unsplit(mv.LAST, mv.NEW, (far[0] - 8 * y, far[1] - 8 * x))
+        info = case.engine.frame.info[0][case.position - 1]
+        chroma = mv.chroma_vectors(info.blocks, False, False)[0]
+        for plane, size, vector, bank in ((engine.PLANE_Y, 16, info.vector, 5), (engine.PLANE_U, 8, chroma, 4)):
+            scale = 16 if plane == engine.PLANE_Y else 8
+            left, top, columns, rows = engine.window(version, x * scale // 16, y * scale // 16, size, vector)
+            banks = memory.window_banks(width * scale, scale, left, top, columns, rows)
+            assert all(row == {bank} for row in banks), (plane, banks)
+            assert not memory.beat_banks(3) & {bank}
+    case.unsplit(mv.LAST, mv.ZERO)
+    case.intra()
+    case.intra()
+    case.end_frame()
 
 
 def reload_write():
