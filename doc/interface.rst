@@ -221,7 +221,7 @@ APB3, 32-bit registers at byte addresses, zero wait states. ``apb_pready`` is lo
      - STATUS
      - read
      - bit 0 commit pending (a commit or a reload), bit 1 reload pending, bit 2 engine idle, bit 3 configuration
-       loaded (bits 2 and 3 from the latest status snapshot)
+       loaded (bits 2 and 3 from the latest status snapshot, see `Status snapshots`_)
    * - 0x010 + 4 x (3 x slot + plane)
      - BASE
      - read, write
@@ -252,6 +252,31 @@ and every prediction of it has left the block. While a commit is pending, the ne
 port, so new bases apply exactly from the first frame beat after the commit. Macroblocks of the current frame keep
 flowing while the commit waits. The commit completes (STATUS bit 0 falls) a few cycles of each clock after the copy
 lands. Status and counters return through a second four-phase handshake that repeats continuously.
+
+Status snapshots
+----------------
+
+STATUS bits 2 and 3 and the three counters come from a snapshot that the core takes at one ``clk`` edge, called the
+snapshot edge below. A snapshot shows the state and the counts of the cycle before its edge. Snapshots follow each other
+continuously, about every 17 ``clk`` cycles at the nominal clocks, and each register read returns fields of a single
+snapshot.
+
+The engine is idle when no header beat that it has taken from the port is still being worked on, no read is
+outstanding and no prediction beat is waiting at the port. A beat spends the cycle after the edge that accepts it in the
+port register, where it does not yet count. Note that idle is not the same as between frames, because the engine is
+also idle inside a frame while it waits for the next header beat. For a beat accepted at edge n and a snapshot taken at
+edge s, the following rules hold exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Snapshot
+   * - Frame beat accepted while the engine is idle, followed by no beat other than discarded ones for six cycles
+     - Bit 2 reads 0 for s from n + 2 to n + 6 and 1 for s = n + 1 and s = n + 7. The beat's work passes five
+       stages, one cycle each.
+   * - Discarded beat
+     - Bit 2 is not changed by it. ERROR_COUNT bits 31:16 include it for s = n + 3 and later.
 
 Resets
 ------
@@ -295,7 +320,8 @@ Where requests meet
    * - Case
      - Outcome
    * - Cache fill and window read on one bank in one cycle
-     - The fill is written in that cycle and the read is issued in a later cycle, unchanged.
+     - The fill is written in that cycle and the read is issued in a later cycle, unchanged. A fill beat that writes
+       neither of a row's banks does not delay it (see `Cache banks`_).
    * - Commit and frame beat
      - The frame beat waits until the copy has landed and then uses the new configuration.
    * - Commit while a frame is open
@@ -308,3 +334,18 @@ Where requests meet
      - As in the table above; the copy after the core reset takes the shadow registers' values after the APB reset.
    * - Frame beat while the previous frame's windows are still queued
      - Tiles of the new frame are looked up afresh. Queued windows of the older frame keep their tiles and parameters.
+
+Cache banks
+-----------
+
+The cache holds each tile in eight banks. Word x of row r of a tile (pixels 8x to 8x + 7) lies in bank x + 4 (r mod 2),
+so beat b of a fill writes the banks of words 2 (b mod 2) and 2 (b mod 2) + 1 of tile row b / 2, for example banks 6
+and 7 for beat 3. Reference pixels are read in windows, one for each 16 x 16 luma and 8 x 8 chroma block of an unsplit
+macroblock and one for each 4 x 4 block of a split one. For a block of N pixels at (x, y) moved by a vector whose whole
+part is (dx, dy), the window is N + 5 pixels square from (x + dx - 2, y + dy - 2) in six-tap mode and N + 1 pixels
+square from (x + dx, y + dy) in bilinear mode. Each row of a window reads only the banks of the words that hold its
+pixels after edge replication. Every row of a window that lies wholly beyond the right and bottom edges of a plane thus
+reads the one bank of the plane's last pixel, which is bank 5 for a luma plane of odd width in macroblocks.
+
+A fill beat that writes neither bank of a row does not delay that row, so a macroblock whose tiles are all in the cache
+leaves at the same cycles whenever such fill beats arrive.

@@ -13,13 +13,14 @@ folders that the top-level testbench replays.
    * - File
      - Contents
    * - ``model/engine.py``
-     - Beat formats, the header parser with its discard rules, frame state and the order of output blocks
+     - Beat formats, the header parser with its discard rules, frame state, the order of output blocks and the
+       window of a block
    * - ``model/vectors.py``
      - Near, nearest and best, clamping, split resolution and chroma vectors
    * - ``model/interp.py``
      - Six-tap and bilinear tap sets and the two-pass 4x4 filter
    * - ``model/memory.py``
-     - Memory contents, tile addressing and edge replication
+     - Memory contents, tile addressing, edge replication and the cache banks of pixels, fill beats and window rows
    * - ``tests/gen_cases.py``
      - Builds every case folder in ``tests/cases`` from fixed seeds
    * - ``tests/model_selftest.py``
@@ -84,6 +85,11 @@ Edges
 Output
    An inter macroblock gives 24 blocks in the order luma 0 to 15 in raster order, U 16 to 19, V 20 to 23, each as 16
    pixels in raster order, and the last of them carries ``pred_last``. An intra macroblock gives none.
+
+Cache banks
+   The model maps a pixel to its cache bank, a fill beat to the two banks that it writes and a block to its window, as
+   the interface chapter's section Cache banks states. Predictions do not depend on them. The case generator uses
+   them to check which banks the rows of the bank-probe frame read.
 
 Header parser
    The model takes beats as the interface chapter describes. A frame beat always starts a new frame. A macroblock beat
@@ -198,23 +204,27 @@ Cases
      - Both resets, alone and together
    * - ``throughput``
      - Two 8 x 6 six-tap frames referring to the last frame only, with vectors within 6 pixels. The first has only
-       unsplit macroblocks, the second only fully split ones.
-     - Cycles per unsplit and fully split macroblock (R2, R9)
+       unsplit macroblocks, the second only fully split ones. Then the bank-probe frame, 5 x 1 and bilinear: two NEW
+       macroblocks far beyond the bottom right corner, whose window rows each read bank 5 or bank 4 alone, a ZERO
+       macroblock and two intra ones.
+     - Cycles per unsplit and fully split macroblock (R2, R9), fills that must not delay rows of other banks
    * - ``reload_write``
      - Two 3 x 2 frames
      - BASE write during a reload, register access rules (R6)
    * - ``protocol``
      - Three 3 x 2 frames with 10 discarded beats (a macroblock beat before any frame, kind 0 beats, delta beats
        where none is due, modes 5 and 7, reference 0, a macroblock and a delta beat after a complete frame), ignored
-       second deltas holding nonzero values, and frame 1 cut after 3 macroblocks by the next frame beat
-     - Parser discard rules and ERROR_COUNT
+       second deltas holding nonzero values, and frame 1 cut after 3 macroblocks by the next frame beat. Then 150
+       frames of 3 x 1 that hold only their frame beat, each followed by eight beats of kind 0.
+     - Parser discard rules and ERROR_COUNT, status snapshots in mid-traffic
 
 Running
 -------
 
 ``python3 tests/gen_cases.py`` rewrites every case folder, byte for byte the same from run to run. It checks that
-every delta fits in 15 bits and that the parser discarded exactly the beats the protocol case meant it to.
+every delta fits in 15 bits, that the parser discarded exactly the beats the protocol case meant it to, and that
+every window row of the bank-probe macroblocks reads one bank that beat 3 of a fill does not write.
 ``python3 tests/model_selftest.py`` runs the hand-worked checks: six-tap and bilinear values worked from the tap
 tables, saturation of the first pass, edge replication on each side, the clamp limits at the first and last
 macroblocks, the weights, merge and swap of near and nearest, a sign-bias flip, split sources, chroma rounding of
-negative sums, whole-pixel chroma, vector wrap, memory bytes and beat formats.
+negative sums, whole-pixel chroma, vector wrap, memory bytes, beat formats, the bank map and window sizes.

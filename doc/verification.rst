@@ -28,9 +28,9 @@ Structure
      - Drives ``pred_ready`` and compares every prediction beat with ``expect.hex`` (or ``expect2.hex``)
    * - ``tb_axi_memory``
      - AXI4 read slave holding the memory contents of the reference model chapter, with latency, gaps, stalls and
-       error responses
+       error responses, and a limit on the beats offered that lets a run hold fills back
    * - ``tb_apb_master``
-     - APB3 master for register reads and writes
+     - APB3 master for register reads and writes, and for back-to-back reads of two registers in turn
    * - ``tb_pkg``
      - Register map, beat kinds, the pseudo-random generator and the memory byte function
 
@@ -105,6 +105,23 @@ has drained, no entry is pinned, and the frame beat makes every tag unmatchable.
 one is left, so a tile of the frame is replaced only once the frame has read more than 64 distinct tiles. Reads
 after the next frame beat are not counted, because they may belong to either frame.
 
+Two runs check rules of the interface chapter that only cycle timing shows. The ``protocol`` run dates status
+snapshots. Its last frames are frame beats without macroblocks, each followed by eight beats of kind 0, and the port
+takes one a cycle. ERROR_COUNT counts a beat discarded at edge n from the snapshot at edge n + 3, so a count fixes the
+snapshot edge to one edge, or to two where a frame beat interrupts the discards. A STATUS read between two equal
+ERROR_COUNT reads belongs to the same snapshot, because the count rises from one snapshot to the next. Bit 2 of such a
+read must be 0 when every possible edge lies 2 to 6 edges after a frame beat and 1 when every one lies outside that
+span.
+
+The ``throughput`` run ends with the bank probe, on a 5 x 1 bilinear frame whose first two macroblocks point far
+beyond the bottom right corner. Every luma row of their windows reads bank 5 alone and every chroma row bank 4, which
+the case generator checks with the reference model's bank map. The first macroblock fills the three tiles and is
+predicted before the rest of the frame is offered. The second hits on those tiles, and the third misses on three
+others. The memory holds the third macroblock's fills after beat 2 of the first burst until the second macroblock's
+first prediction beat, and releases beat 3, which writes banks 6 and 7, at a chosen cycle. One pass holds beat 3
+throughout, and one pass is made for each cycle from the read request to that prediction beat. Every pass must deliver
+the beat at the same number of cycles after the second macroblock beat.
+
 Runs
 ----
 
@@ -163,8 +180,9 @@ first R beat. Runs without a stated latency draw it from 8 to 64 cycles.
        first cycle after the release and must read 0x56503849, and the bases are written and committed again.
      - Requirements on resets
    * - ``throughput``
-     - Latency 40 cycles. Prints ``FIGURE unsplit_cycles`` and ``FIGURE split_cycles``.
-     - R2, R9
+     - Latency 40 cycles. Prints ``FIGURE unsplit_cycles`` and ``FIGURE split_cycles``. Then the bank probe at a
+       latency of 2 cycles, 60 passes.
+     - R2, R9, fill and window read on one bank
    * - ``reload_write``
      - Register map: ID, STATUS, CONTROL read as 0, writes to read-only registers and accesses to unmapped addresses
        answered with ``apb_pslverr`` and changing nothing, BASE bits 8:0 reading 0. A BASE write while a commit
@@ -173,8 +191,9 @@ first R beat. Runs without a stated latency draw it from 8 to 64 cycles.
      - R6, S5
    * - ``protocol``
      - Discarded beats of every kind and a frame cut short by the next frame beat. ERROR_COUNT must count exactly the
-       discarded beats.
-     - Header parse rules
+       discarded beats. Then 150 frame beats among discarded beats while ERROR_COUNT and STATUS are read in turn.
+       Fails unless a snapshot was checked at each offset from 0 to 8 edges after a frame beat.
+     - Header parse rules, STATUS bit 2 in mid-traffic
 
 Figures
 -------
@@ -225,13 +244,15 @@ The table gives the results of ``tools/bench.sh`` on the RTL that this chapter w
      - pass
      -
 
-All twelve runs together take about 5 seconds in two states and 10 seconds in four states.
+All twelve runs together take about 5.5 seconds in two states and 10 seconds in four states, of which the bank probe
+takes about 0.7 seconds in two states.
 
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The table gives its result on
-the RTL named above, with the bench as it stands.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The table gives the result of a
+sign-off run of the bench, coverage and mutant checks alone on commit 0b98c91, with the RTL frozen at commit 8fd6c70.
+The same run measured 99.5% of lines and 98.8% of branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -241,29 +262,40 @@ the RTL named above, with the bench as it stands.
      - Proved equivalent
      - Survived
    * - All modules
-     - 28 of 30
+     - 30 of 30
      - 1
-     - 2
+     - 0
    * - Control logic
      - 20 of 20
      - 0
      - 0
 
-Three earlier survivors led to changes of the bench. A commit started without ``apb_psel`` went unseen because the
+Five earlier survivors led to changes of the bench. A commit started without ``apb_psel`` went unseen because the
 APB master's idle noise was stuck at zero in Verilator. It is now seeded where the simulator keeps the seed, and a
 run fails if the noise never offered a CONTROL write. A pin count that kept rising lost one cache entry, which only
 a frame using all 64 entries shows, so the ``frames`` case gained two such frames and the bench the cache-use check.
 A prediction beat held back until ``pred_ready`` rose went unseen because every stall ended on a timer, so stalls in
 ``axi_stress`` now last until ``pred_valid`` is high.
 
-The two survivors change nothing that the ports show in a cycle-independent way:
+The last two changed only cycle timing, and the interface chapter now states the rules that they break:
 
-- ``ref_fetch`` idle with the command queue ignored. The engine then reads idle for one cycle while a frame beat's
-  marker waits in the command queue, always between busy cycles. It reaches only the STATUS snapshot, whose sampling
-  moment is not visible (see below), and never lasts the four cycles that a commit needs to land.
-- ``ref_geometry`` word 2 of a row marked valid when it is not needed. The extra bank read is never used, and it can
-  delay a row by a cycle when a cache fill writes the same bank. The workload run takes 41,592 cycles instead of
-  41,590 with it, with the same predictions, reads and registers.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Mutant
+     - Effect
+     - Caught by
+   * - ``ref_fetch`` idle with the command queue ignored
+     - The engine reads idle in the snapshot taken 3 edges after a lone frame beat, while the beat's marker waits in
+       the command queue, and busy on either side
+     - ``protocol``, snapshot check
+   * - ``ref_geometry`` word 2 of a row marked valid when it is not needed
+     - A row that lies in word 1 of its tile row also reads bank 2 or 6, so a fill beat that writes that bank delays
+       it by one cycle. The workload run took 41,592 cycles instead of 41,590 with it, with the same predictions,
+       reads and registers.
+     - ``throughput``, bank probe, in 10 of its 59 release cycles (Verilator, with the mutant applied by hand to a
+       copy of the RTL)
 
 Not checked
 -----------
@@ -272,9 +304,9 @@ Not checked
   visible at the ports. The bench measures cycles only.
 - Cache replacement and pinning are checked through the predictions, the read addresses and the cache-use check
   alone. A tile read twice in a frame that reads more than 64 tiles shows only in ``miss_pct``.
-- STATUS bit 2 (engine idle) in mid-traffic. Its snapshot is taken at a moment that the ports do not show, so it is
-  compared only at the end of a run, when the engine has drained. A wrong value in the few cycles while a frame
-  beat's marker passes through the fetcher cannot be seen.
+- STATUS bit 2 while macroblocks are in flight. Snapshots are dated only among discarded beats, so the bit is checked
+  in mid-traffic around lone frame beats and otherwise at the end of a run, when the engine has drained.
+- The delay that a bank conflict causes. The bank probe checks only that fill beats of other banks cause none.
 - Scan shift. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 - Metastability. Both clocks are ideal, so crossings are exercised only at their cycle-level outcomes.
 - The moment a commit lands within its handshake. Only the configuration that results is checked.
