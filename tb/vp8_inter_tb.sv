@@ -764,7 +764,7 @@ module vp8_inter_tb;
   longint timed_beat = -1;
   longint timed_accepted = 0;
   longint timed_delivered = 0;
-  longint last_request = 0;
+  longint first_request = -1;
 
   always @(posedge clk) begin
     if (rst_n && hdr_valid && hdr_ready && hdr_index == timed_header)
@@ -774,8 +774,8 @@ module vp8_inter_tb;
       if (pred_beats == timed_beat)
         timed_delivered = cycle;
     end
-    if (rst_n && m_axi_arvalid && m_axi_arready)
-      last_request = cycle;
+    if (rst_n && m_axi_arvalid && m_axi_arready && first_request < 0)
+      first_request = cycle;
   end
 
   function automatic int macroblock_beat(input int frame, input int number);
@@ -814,6 +814,7 @@ module vp8_inter_tb;
       next_cycle();
     while (pred_beats < timed_beat - 1 || u_memory.outstanding() > 0);
     reads = u_memory.accepted;
+    first_request = -1;
     u_memory.offer_limit = u_memory.offered + 3;
     fork
       u_header.send(second, frame_end(frame));
@@ -833,7 +834,7 @@ module vp8_inter_tb;
       next_cycle();
     wait_drained();
     span = timed_delivered - timed_accepted;
-    request = last_request - timed_accepted;
+    request = first_request - timed_accepted;
   endtask
 
   // A fill beat must not delay a row that reads neither of its banks. The second macroblock's rows read bank 5 or
