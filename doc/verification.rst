@@ -181,7 +181,7 @@ first R beat. Runs without a stated latency draw it from 8 to 64 cycles.
      - Requirements on resets
    * - ``throughput``
      - Latency 40 cycles. Prints ``FIGURE unsplit_cycles`` and ``FIGURE split_cycles``. Then the bank probe at a
-       latency of 2 cycles, 60 passes.
+       latency of 2 cycles, 64 passes.
      - R2, R9, fill and window read on one bank
    * - ``reload_write``
      - Register map: ID, STATUS, CONTROL read as 0, writes to read-only registers and accesses to unmapped addresses
@@ -251,7 +251,7 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The table gives the result of a
-sign-off run of the bench, coverage and mutant checks alone on commit 0b98c91, with the RTL frozen at commit 8fd6c70.
+sign-off run of the bench, coverage and mutant checks alone on commit 2d7dc36, with the RTL frozen at commit 8fd6c70.
 The same run measured 99.5% of lines and 98.8% of branches covered.
 
 .. list-table::
@@ -294,7 +294,7 @@ The last two changed only cycle timing, and the interface chapter now states the
      - A row that lies in word 1 of its tile row also reads bank 2 or 6, so a fill beat that writes that bank delays
        it by one cycle. The workload run took 41,592 cycles instead of 41,590 with it, with the same predictions,
        reads and registers.
-     - ``throughput``, bank probe, in 10 of its 59 release cycles (Verilator, with the mutant applied by hand to a
+     - ``throughput``, bank probe, in 10 of its 63 release cycles (Verilator, with the mutant applied by hand to a
        copy of the RTL)
 
 Not checked
