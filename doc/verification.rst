@@ -294,8 +294,7 @@ The last two changed only cycle timing, and the interface chapter now states the
      - A row that lies in word 1 of its tile row also reads bank 2 or 6, so a fill beat that writes that bank delays
        it by one cycle. The workload run took 41,592 cycles instead of 41,590 with it, with the same predictions,
        reads and registers.
-     - ``throughput``, bank probe, in 10 of its 63 release cycles (Verilator, with the mutant applied by hand to a
-       copy of the RTL)
+     - ``throughput``, bank probe, in 10 of its 63 release cycles (Verilator, mutant applied to a copy of the RTL)
 
 Not checked
 -----------
