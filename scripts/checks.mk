@@ -18,7 +18,7 @@ RESET_CHECK = tools/reset_x_check.sh
 
 CHECKS := rule-report current-density scan-flush reset-check utilization abstract-check
 
-.PHONY: own-checks $(CHECKS) checks-selftest
+.PHONY: own-checks $(CHECKS) checks-selftest sram-timing
 
 own-checks: $(CHECKS)
 
@@ -52,3 +52,14 @@ abstract-check:
 
 checks-selftest:
 	@scripts/selftest_checks.sh $(CHECKS_BUILD)/selftest
+
+# SRAM clock offset and slack into and out of the SRAM pins, on sign-off's
+# layout and parasitics, for each mode and corner (a report, not a check)
+SIGNOFF_OUT ?= build/signoff/vp8_inter
+
+sram-timing:
+	@for mode in func shift; do for corner in slow typical fast; do \
+	  SRAM_MODE=$$mode SRAM_CORNER=$$corner SIGNOFF_OUT=$(SIGNOFF_OUT) $(CHECK_TCL) scripts/sram_timing.tcl \
+	    > $(CHECKS_BUILD)/sram_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^sram timing:' $(CHECKS_BUILD)/sram_timing_$${mode}_$$corner.log; \
+	done; done; exit $${status:-0}
