@@ -145,12 +145,12 @@ signoff/$(DESIGN).sources.toml: $(BUILD)/final.odb flow/power_sources.tcl
 	SOURCES=$@ $(LAYOUT) -log $(BUILD)/power_sources.log flow/power_sources.tcl > /dev/null
 
 # sign-off, then the project's own checks
--include scripts/checks.mk
-include tools/eqcheck.mk
+include scripts/checks.mk
+include tools/rules.mk
 
 signoff: final handoff signoff/$(DESIGN).sources.toml
 	signoff run signoff/$(DESIGN).toml; status=$$?; \
-	$(if $(CHECKS),$(MAKE) -k $(CHECKS) || status=1;) \
+	$(MAKE) -k $(CHECKS) || status=1; \
 	exit $$status
 
 clean:

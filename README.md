@@ -58,7 +58,7 @@ platform in `$FLOW_HOME`. `build/` holds every result and can be deleted.
 | Command | Does |
 |---|---|
 | `make test` | what CI runs: the unit benches, the model's self-test, the own checks' self-test, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off, the floorplan check and the equivalence check |
-| `tools/bench.sh verilator` | the twelve top-level bench runs in the two-state simulator (`poppy` for four states) |
+| `tools/bench.sh verilator` | the twelve top-level bench runs in Verilator (for the four-state simulator see [tools/README.rst](tools/README.rst)) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to a stage |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
 | `make signoff` | the whole sign-off run and the project's own scripts |
