@@ -14,7 +14,7 @@ FAST_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_fast_1p32V_m55C.lib)
 TYPICAL_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_typ_1p20V_25C.lib)
 FLOW_COMMON := flow/setup.tcl flow/geometry.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 
-.PHONY: test all synth floorplan place picture check early cts route eco final gds handoff signoff clean force
+.PHONY: test all synth floorplan place picture check early cts route eco final gds handoff doc-pictures signoff clean force
 
 all: place
 
@@ -112,9 +112,21 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-# small picture for the documents, 7 um to the pixel
-doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ PICTURE_RESOLUTION=7 openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+# pictures for the documents: macros, keep-out and cells by unit at 4 um to
+# the pixel for the README and at 2 um for the layout chapter, and the global
+# router's congestion
+doc/layout.png: $(BUILD)/final.odb flow/picture_units.py
+	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 4 > $(BUILD)/layout_picture.log 2>&1
+
+doc/placement.png: $(BUILD)/final.odb flow/picture_units.py
+	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 2 > $(BUILD)/placement_picture.log 2>&1
+
+# The router runs again on the final layout in a session of its own, which
+# takes about half an hour.
+doc/congestion.png: $(BUILD)/final.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ PICTURE_RESOLUTION=2.5 openroad -gui -no_init -no_splash flow/congestion.tcl > $(BUILD)/congestion_picture.log 2>&1
+
+doc-pictures: doc/layout.png doc/placement.png doc/congestion.png
 
 final: $(BUILD)/final.gds $(BUILD)/final.png
 gds: $(BUILD)/final.gds

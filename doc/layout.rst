@@ -287,6 +287,65 @@ platform's layer map, and takes every cell's layout from the kit's GDS files, so
 go to datatype 2 and their labels to datatype 25, as the layer map gives. The script fails if the DEF gives more than
 one top cell or a placed cell has no layout.
 
+Pictures
+--------
+
+``make doc-pictures`` draws three pictures of the final layout into ``doc/``. ``flow/picture_units.py`` reads the
+final DEF in OpenROAD's Python and draws the die, the macros, the keep-out in outline and the standard cells, with
+fill, the grid and the wires left out. Each pixel takes the colour of the unit that holds most of the cell area in it,
+shaded by the cell density. Flops and clock gates keep their unit's hierarchical name through synthesis, and so do
+most nets. A gate with a generated name takes the unit that most of its neighbours have, over nets of up to 24 pins,
+and 13 of the 104,434 cells reach no named neighbour and count as clock tree. The README's picture
+(``doc/layout.png``) is drawn at 4 um a pixel and the placement picture (``doc/placement.png``) at 2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Colour
+   * - Predictor
+     - ``u_mv_pred``, ``u_hdr_skid``, column store SRAMs
+     - blue (31, 119, 180)
+   * - Fetcher
+     - ``u_ref_fetch``, ``u_ar_skid``, ``u_r_skid``
+     - orange (255, 127, 14)
+   * - Assembler
+     - ``u_win_asm``, cache bank SRAMs
+     - green (44, 160, 44)
+   * - Filter lanes
+     - ``u_pred_path.g_lane``, ``u_pred_path.u_filter_seq``
+     - purple (148, 103, 189)
+   * - Window buffer
+     - ``u_pred_path.u_win_buf``, ``u_pred_path.u_desc_fifo``, window buffer SRAMs
+     - brown (140, 86, 75)
+   * - Output sequencer
+     - ``u_pred_path.u_out_seq``, ``u_pred_skid``
+     - pink (227, 119, 194)
+   * - Control
+     - ``u_apb_regs``, ``u_cfg_sync``, ``u_core_reset``, ``u_apb_reset``
+     - olive (188, 189, 34)
+   * - Clock tree and the rest
+     - ``clkbuf*``, ``clkload*``, ``sram_clock_leaf*``
+     - grey (127, 127, 127)
+
+Macros are drawn in a light shade of their unit's colour with a dark outline, and the keep-out as a red outline on
+white. The die is light grey where no cell lies.
+
+``flow/congestion.tcl`` takes the final layout into an OpenROAD session of its own, removes its signal and clock wires,
+routes it again globally with the route stage's layers and capacity reserve, and saves the global router's congestion
+heat map (``doc/congestion.png``). The global route takes about half an hour.
+
+The pictures now in ``doc/`` were drawn from the final layout that the flow of commit 4a4ac8e built after run 04,
+before any sign-off run on it. In that layout the fetcher's cells spread over most of the region north-east of the
+keep-out that the floorplan table gives the assembler, while the assembler's own cells lie in the street between the
+cache columns and along the lower cache channel. Part of the lanes sit east of the keep-out, between it and the output
+sequencer. The regions guide placement and are not fences.
+
+.. figure:: placement.png
+
+   Standard cells by unit, macros and the keep-out
+
 Hand-off views
 --------------
 
