@@ -8,6 +8,9 @@ sg13g2_stdcell library and fifteen single-port SRAMs, for 128 MHz at the slow co
 
 ![layout](doc/layout.png)
 
+The final layout built after run 04: macros, the keep-out in red and the standard cells coloured by unit (legend in
+[doc/layout.rst](doc/layout.rst), Pictures).
+
 ## Status
 
 The design is **not signed off**. The figures below come from run 04, the layout of commit 0598ee1 (RTL frozen at
