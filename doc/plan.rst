@@ -172,6 +172,157 @@ Port budgets
      - 8 ns
      - registered at the pins
 
+Timing exceptions
+-----------------
+
+Each mode's SDC holds the case analysis and the path exceptions below, and no other path is cut or relaxed. Sign-off
+counts the 16 of them over both modes and 6,193 endpoints covered by the path exceptions, the sum of the last column
+(exceptions check, slow corner, run 04). Case analysis has no endpoint count there. The two clocks are asynchronous,
+so every bound between them is one core period, 7.8 ns, without clock latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 14 18 7 22 15
+
+   * - Mode
+     - Constraint
+     - From
+     - To
+     - Endpoints, run 04
+     - Reason
+     - Covered by
+   * - func
+     - ``set_case_analysis 0``
+     - ``test_mode``
+     - every pin it reaches
+     -
+     - The chip holds test mode low in operation, which removes the reset bypass and the SRAM disable from timing.
+     - bench, scan quiet check
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - every pin it reaches
+     -
+     - The chip holds scan enable low in operation, which removes the scan muxes, the clock gates' test enable and the
+       ``scan_out`` gates from timing.
+     - bench, scan quiet check
+   * - func
+     - ``set_false_path -setup``
+     - ``scan_in[15:1]``
+     - scan data pins of the first flop of chains 1 to 15
+     - 15
+     - With ``scan_en`` low no register takes scan data. The ports' 8 ns input delay would otherwise be timed into
+       those pins against ``clk``. Hold stays timed.
+     - bench, scan quiet check (within ``clk``)
+   * - func
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset synchronizers
+     - 6
+     - Both resets are asserted asynchronously and released through ``reset_sync``, so only their arrival is bounded.
+     - sign-off crossings, reset scheme; bench runs ``core_reset``, ``apb_reset``, ``resets``
+   * - func
+     - ``set_false_path -hold``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset synchronizers
+     - 6
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - Commit and status acknowledges and the reload request pass ``sync_2ff``, and status data is held stable under its
+       four-phase handshake.
+     - sign-off crossings, synchronizer and qualified schemes; bench runs ``commit``, ``apb_reset``
+   * - func
+     - ``set_false_path -hold``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - Commit and status requests pass ``sync_2ff``, and the shadow registers are held stable while the commit is
+       pending.
+     - as above
+   * - func
+     - ``set_false_path -hold``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - as above
+     - as above
+   * - shift
+     - ``set_case_analysis 1``
+     - ``test_mode``
+     - every pin it reaches
+     -
+     - Shift runs with test mode high, which bypasses the reset synchronizers and disables the SRAMs. ``scan_en``
+       stays free, so its tree is timed.
+     - scan flush through every chain
+   * - shift
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset pin of every flop with a reset
+     - 2,325
+     - Test mode takes the resets straight from the pins, past the synchronizers. Both are held inactive while
+       shifting.
+     - listed in sign-off's crossings with this reason, not verified there; the scan flush holds both inactive
+   * - shift
+     - ``set_false_path -hold``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset pin of every flop with a reset
+     - 2,325
+     - as above
+     - as above
+   * - shift
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - as in ``func``
+     - as in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - as in ``func``
+     - as in ``func``
+   * - shift
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - as in ``func``
+     - as in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - as in ``func``
+     - as in ``func``
+
+Only the setup cut from the core scan inputs lies within one clock. The scan quiet check (``tb/tb_scan_quiet.sv``) is
+bound into the design in every bench run. It drives ``scan_in[15:1]`` with a new pseudo-random value in each core
+cycle, and it fails the run if ``test_mode``, ``scan_en`` or ``scan_out`` is ever high. A register that took scan data
+while ``scan_en`` is low would then fail the bench's own checks. On the RTL this only confirms the functional mode,
+since the chains are stitched in the layout. The stitched netlist is exercised by sign-off's gate simulation of the
+final layout, which runs the same bench. With the check in place, the twelve bench runs pass in Verilator, the
+``workload``, ``protocol`` and ``core_reset`` runs pass in the four-state simulator, and sign-off's gate simulation
+passes all 24 runs on the synthesized and final netlists of the layout built after run 04 (flow of commit 4a4ac8e).
+With ``scan_en`` forced high in a scratch copy, the check fails the ``workload`` run in both simulators.
+
+Every other exception starts at a reset port or crosses between the two clocks, and the structure of each crossing is
+checked by sign-off's crossings check.
+
 Test
 ----
 
