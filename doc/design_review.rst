@@ -147,7 +147,7 @@ The table keeps each fault, the fix now in the plan and the test or run that cov
      - low
      - The plan now takes the outline from the layout chapter's derivation (cells after the scan swap, site and row
        rounding, margins).
-     - own utilization check (54.9% at the floorplan)
+     - own utilization check (54.88% at the floorplan, run 04)
    * - F8
      - The SRAM clock-feed search walks through buffers only, so a tree that starts with a clock gate leaves an SRAM
        without an earlier feed, and nothing fails when no feed is found.

@@ -25,11 +25,16 @@ frozen. The cell area is taken after the scan swap, each flop counted at the are
 The die adds a margin of 7.68 um (16 sites) left and right and 7.56 um (two rows) below and above, so the first row
 starts on a multiple of the Metal5 pitch and the row boundaries fall on Metal5 tracks.
 
-.. list-table:: Outline at 84,668 synthesized cells (RTL not frozen)
+The outline was fixed at the RTL freeze (commit 8fd6c70, run record "RTL freeze"), and the floorplan stage of run 04
+derived the same figures from its netlist.
+
+.. list-table:: Outline, floorplan stage of run 04
    :header-rows: 1
 
    * - Figure
      - Value
+   * - Cells synthesized (sign-off size check)
+     - 84,653
    * - Cell area, scan flops included
      - 1.616 mm2
    * - Macro area
@@ -64,9 +69,9 @@ the Metal5 straps over the macros fall on the row grid.
      - ``u_win_asm`` and ``g_bank[i]``
      - Two columns, x 10 um and 80 um east of the first. Banks 0 to 3 form the lower pair of facing rows and 4 to 7
        the upper, even banks in the west column. In each pair the lower banks stand in MX, the upper in R0, with a
-       channel of 112 um between them before snapping (118.6 um as placed). The pairs are 20 um apart, and the upper
-       pair ends 10 um below the top edge. The 80 um street between the columns is the only way upright through the
-       cache and the window buffer, whose macros block Metal1 to Metal4.
+       channel of 112 um between them before snapping (118.6 um as placed in runs 03 and 04). The pairs are 20 um
+       apart, and the upper pair ends 10 um below the top edge. The 80 um street between the columns is the only way
+       upright through the cache and the window buffer, whose macros block Metal1 to Metal4.
    * - Window buffer, upper half (2, 256x64)
      - ``u_pred_path``, ``win_buf`` and ``g_upper``
      - R0, 20 um below the cache, one under each cache column
@@ -208,35 +213,49 @@ After the SRAM leaves the functional SDC is read again with ``clock_tree_built``
 and the port budgets follow the tree. Setup is then repaired at the slow corner and hold at both, with a hold margin
 of 0.1 ns.
 
-.. list-table:: Clock tree of the first routed run (estimates from placement, slow corner)
+The tree's figures below come from two runs. Run 03's are the flow's own estimate after the tree, from placement.
+Run 04's are sign-off's, on the extracted final layout, with latency as the mean arrival at the registers and skew as
+the spread over them in the shift mode, where every register is counted.
+
+.. list-table:: Clock tree at the slow corner
    :header-rows: 1
 
    * - Figure
-     - ``clk``
-     - ``apb_clk``
+     - ``clk``, run 03
+     - ``clk``, run 04
+     - ``apb_clk``, run 03
+     - ``apb_clk``, run 04
    * - Sinks
      - 14,745
+     - 14,745
+     - 418
      - 418
    * - Latency
      - 1.81 to 1.91 ns
+     - 2.07 ns
      - 0.64 to 0.66 ns
+     - 0.83 ns
    * - Skew between registers
      - 0.10 ns
+     - 0.18 ns
      - 0.01 ns
+     - 0.02 ns
    * - SRAM clock offset against the register mean
      - 0.30 to 0.82 ns
+     - not measured
+     -
      -
 
-The offsets fall short of the aim where no trunk net with a free load lies near the pin: 0.46 ns at cache banks 4 to
-7 and 0.30 ns at the west half of the lower window buffer. The routed layout still meets setup and hold at both corners
-(see the run records), but the choice of feed is the first thing to improve.
+In run 03 the offsets fell short of the aim where no trunk net with a free load lay near the pin: 0.46 ns at cache
+banks 4 to 7 and 0.30 ns at the west half of the lower window buffer. Run 04 still meets setup and hold in both modes
+at every corner (setup +0.224 ns, hold +0.058 ns, sign-off), but the choice of feed is the first thing to improve.
 
 Routing
 -------
 
 ``flow/route.tcl`` routes signals on Metal1 to Metal5 and trunk clock nets on Metal4 and Metal5. The layer range
-that ``set_routing_layers -clock`` gives did not reach every trunk net in the first routed layout, so each trunk net
-is also held to Metal4 and Metal5 by the router's own per-net command, in a hook that ``tools/tools.mk`` names
+that ``set_routing_layers -clock`` gives did not reach every trunk net in run 03, the first routed layout, so each trunk
+net is also held to Metal4 and Metal5 by the router's own per-net command, in a hook that ``tools/tools.mk`` names
 (``ROUTE_HOOK``). The global router keeps part of each layer free for the detailed router:
 
 .. list-table::

@@ -343,7 +343,7 @@ The macros take 1.853 mm2 (eight 512x64 at 784.48 x 191.34 um, 0.1501 mm2 each, 
 0.0932 mm2 each). With the planned 1.8 mm2 of cells this gives 6.73 mm2, about 2.96 x 2.28 mm. The outline is fixed
 at RTL freeze from the measured cell area. At twelve lanes the cells take 1.616 mm2 after the scan swap, which gives a
 core of 6.397 mm2 (2884.32 x 2222.64 um) and, with margins of 7.68 um and 7.56 um, a die of 2899.68 x 2237.76 um (layout
-chapter, Outline; 54.9% at the floorplan by the project's utilization check).
+chapter, Outline; 54.88% at the floorplan of run 04 by the project's utilization check).
 
 The keep-out for the chip's process and temperature monitor is 300 x 300 um, centred at 60% of the width and 40% of the
 height. It holds no cells, rows, macros, wires, vias or grid. All macros stand in R0 or MX, with their pin edge facing
@@ -360,8 +360,8 @@ the logic that uses them.
      - 10 to 1659
      - 1202 to 2225
      - banks in two columns of four, as two facing pairs per column (R0 above, MX below) around a 112 um channel
-       (118.6 um as placed) that holds the fill data and the read-data flops at the pins, with an 80 um street
-       between the columns
+       (118.6 um as placed in runs 03 and 04) that holds the fill data and the read-data flops at the pins, with an
+       80 um street between the columns
    * - Upper window buffer
      - 10 to 1659
      - 1058 to 1177
@@ -405,9 +405,9 @@ The regions guide placement and are not fences. The table is read off the floorp
 The channels were first planned at 60 um. Each one carries the read data of four banks (256 bits after the flops at
 the pins), their write data and addresses out of its east mouth, and the banks block Metal1 to Metal4, so only Metal3
 and the free two thirds of Metal5 run along it. At 60 um about 860 nets had to leave each mouth across some 354
-tracks, and the router could not finish (runs 02 and 03). At 112 um with an 80 um street between the bank columns,
-which is the only way upright through the cache, the layout routes with no violation. The read path runs west to east
-along the cache channels into the assembler, and its writes reach the window buffers
+tracks, and the global route stayed over capacity (runs 02a, 02b and 02d). At 112 um with an 80 um street between the
+bank columns, which is the only way upright through the cache, the layout routes with no violation (runs 03 and 04).
+The read path runs west to east along the cache channels into the assembler, and its writes reach the window buffers
 through the lane field's east side, so the 192-bit path passes north of the keep-out. Cells with five or more signal
 pins (full adders, four-input muxes, complex gates, scan flops) get one site of padding on each side.
 
