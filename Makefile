@@ -113,18 +113,16 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # pictures for the documents: macros, keep-out and cells by unit at 4 um to
-# the pixel for the README and at 2 um for the layout chapter, and the global
-# router's congestion
+# the pixel for the README and at 2 um for the layout chapter, and the gcells
+# that the route stage's global router left over capacity
 doc/layout.png: $(BUILD)/final.odb flow/picture_units.py
 	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 4 > $(BUILD)/layout_picture.log 2>&1
 
 doc/placement.png: $(BUILD)/final.odb flow/picture_units.py
 	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 2 > $(BUILD)/placement_picture.log 2>&1
 
-# The router runs again on the final layout in a session of its own, which
-# takes about half an hour.
-doc/congestion.png: $(BUILD)/final.odb flow/congestion.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ PICTURE_RESOLUTION=2.5 openroad -gui -no_init -no_splash flow/congestion.tcl > $(BUILD)/congestion_picture.log 2>&1
+doc/congestion.png: $(BUILD)/final.odb flow/picture_units.py
+	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 2.5 $(BUILD)/congestion.rpt > $(BUILD)/congestion_picture.log 2>&1
 
 doc-pictures: doc/layout.png doc/placement.png doc/congestion.png
 

@@ -351,19 +351,28 @@ and 13 of the 104,434 cells reach no named neighbour and count as clock tree. Th
 Macros are drawn in a light shade of their unit's colour with a dark outline, and the keep-out as a red outline on
 white. The die is light grey where no cell lies.
 
-``flow/congestion.tcl`` takes the final layout into an OpenROAD session of its own, removes its signal and clock wires,
-routes it again globally with the route stage's layers and capacity reserve, and saves the global router's congestion
-heat map (``doc/congestion.png``). The global route takes about half an hour.
+The congestion picture (``doc/congestion.png``, 2.5 um a pixel) is drawn by the same script from the route stage's
+global router report (``build/vp8_inter/congestion.rpt``). It marks each gcell of 7.2 um that the router left over
+capacity, by the tracks over capacity in both directions added: yellow for 1 or 2, orange for 3 to 5, red for 6 to 11
+and dark red for 12 or more. The cells are grey and the macros white. The report comes from the global route before
+repair and detailed routing, so it shows where the detailed router had the least room.
 
 The pictures now in ``doc/`` were drawn from the final layout that the flow of commit 4a4ac8e built after run 04,
 before any sign-off run on it. In that layout the fetcher's cells spread over most of the region north-east of the
 keep-out that the floorplan table gives the assembler, while the assembler's own cells lie in the street between the
 cache columns and along the lower cache channel. Part of the lanes sit east of the keep-out, between it and the output
-sequencer. The regions guide placement and are not fences.
+sequencer. The regions guide placement and are not fences. Its global route left 2,350 gcells over capacity, by
+8,175 tracks in all. They lie in the 80 um street between the bank columns, most of them at its crossings with the
+cache channels, along the cache's east edge where the channels open, and in the narrow strips beside the macros at
+the west and east die edges.
 
 .. figure:: placement.png
 
    Standard cells by unit, macros and the keep-out
+
+.. figure:: congestion.png
+
+   Gcells over capacity in the route stage's global route
 
 Hand-off views
 --------------

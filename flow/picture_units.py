@@ -1,4 +1,4 @@
-# openroad -python -exit flow/picture_units.py LAYOUT.def PICTURE.png MICRONS_PER_PIXEL
+# openroad -python -exit flow/picture_units.py LAYOUT.def PICTURE.png MICRONS_PER_PIXEL [CONGESTION.rpt]
 import os
 import re
 import struct
@@ -24,6 +24,10 @@ BACKGROUND = (255, 255, 255)
 CORE = (236, 236, 236)
 OUTLINE = (40, 40, 40)
 KEEPOUT = (214, 39, 40)
+CELLS_GREY = (160, 160, 160)
+
+# gcells over capacity, by the overflow of both directions added
+OVERFLOW = [(1, (255, 215, 0)), (3, (255, 127, 14)), (6, (214, 39, 40)), (12, (120, 0, 0))]
 
 # Flops and clock gates keep their hierarchical names through synthesis, and
 # so do the nets that leave them. Gates with a generated name take the unit
@@ -60,6 +64,35 @@ def unit_of(name):
     return None
 
 
+def read_congestion(path):
+    """Overflow of each gcell over capacity, from the global router's report."""
+    overflow = {}
+    kind = None
+    excess = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.strip()
+            if text.startswith("violation type:"):
+                kind = text
+            elif text.startswith("srcs:") or not text:
+                continue
+            elif text.startswith("comment:"):
+                match = re.search(r"capacity:(\d+) usage:(\d+)", text)
+                if not match:
+                    sys.exit(f"picture: {path}:{number}: no capacity and usage")
+                excess = int(match.group(2)) - int(match.group(1))
+            elif text.startswith("bbox"):
+                match = re.search(r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+                if not match or kind is None or excess is None:
+                    sys.exit(f"picture: {path}:{number}: unread gcell")
+                box = tuple(float(value) for value in match.groups())
+                overflow[box] = overflow.get(box, 0) + excess
+                excess = None
+            else:
+                sys.exit(f"picture: {path}:{number}: unread line")
+    return overflow
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -75,9 +108,10 @@ def write_png(path, image):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: picture_units.py LAYOUT.def PICTURE.png MICRONS_PER_PIXEL")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: picture_units.py LAYOUT.def PICTURE.png MICRONS_PER_PIXEL [CONGESTION.rpt]")
     def_file, picture, resolution = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    congestion = read_congestion(sys.argv[4]) if len(sys.argv) == 5 else None
 
     # layout
     views = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
@@ -169,6 +203,8 @@ def main():
     image = np.empty((height, width, 3))
     image[:] = CORE
     colours = np.array([UNITS[unit] for unit in order], dtype=float)
+    if congestion is not None:
+        colours[:] = CELLS_GREY
     strongest = coverage.argmax(axis=0)
     density = np.ceil(np.clip(coverage.sum(axis=0) * 1.6, 0.0, 1.0) * 4.0)[..., None] / 4.0
     image = image * (1.0 - density) + colours[strongest] * density
@@ -191,7 +227,20 @@ def main():
         box = inst.getBBox()
         unit = unit_of(inst.getName()) or "clock"
         shade = 0.55 * np.array(BACKGROUND, dtype=float) + 0.45 * np.array(UNITS[unit], dtype=float)
+        if congestion is not None:
+            shade = BACKGROUND
         fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), shade, OUTLINE)
+
+    # gcells over capacity on top
+    if congestion is not None:
+        for box, excess in congestion.items():
+            colour = None
+            for least, shade in OVERFLOW:
+                if excess >= least:
+                    colour = shade
+            if colour is not None:
+                fill(tuple(value * scale for value in box), colour)
+        print(f"picture: {len(congestion)} gcells over capacity, {sum(congestion.values())} tracks in all")
 
     # keep-out, the largest placement blockage
     blockages = [blockage.getBBox() for blockage in block.getBlockages()]
