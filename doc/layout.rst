@@ -314,8 +314,8 @@ final DEF in OpenROAD's Python and draws the die, the macros, the keep-out in ou
 fill, the grid and the wires left out. Each pixel takes the colour of the unit that holds most of the cell area in it,
 shaded by the cell density. Flops and clock gates keep their unit's hierarchical name through synthesis, and so do
 most nets. A gate with a generated name takes the unit that most of its neighbours have, over nets of up to 24 pins,
-and 13 of the 104,434 cells reach no named neighbour and count as clock tree. The README's picture
-(``doc/layout.png``) is drawn at 4 um a pixel and the placement picture (``doc/placement.png``) at 2 um.
+and a cell that reaches no named neighbour counts as clock tree. The README's picture (``doc/layout.png``) is drawn
+at 4 um a pixel and the placement picture (``doc/placement.png``) at 2 um.
 
 .. list-table::
    :header-rows: 1
@@ -358,13 +358,13 @@ and dark red for 12 or more. The cells are grey and the macros white. The report
 repair and detailed routing, so it shows where the detailed router had the least room.
 
 The pictures now in ``doc/`` were drawn from the final layout that the flow of commit 4a4ac8e built after run 04,
-before any sign-off run on it. In that layout the fetcher's cells spread over most of the region north-east of the
-keep-out that the floorplan table gives the assembler, while the assembler's own cells lie in the street between the
-cache columns and along the lower cache channel. Part of the lanes sit east of the keep-out, between it and the output
-sequencer. The regions guide placement and are not fences. Its global route left 2,350 gcells over capacity, by
-8,175 tracks in all. They lie in the 80 um street between the bank columns, most of them at its crossings with the
-cache channels, along the cache's east edge where the channels open, and in the narrow strips beside the macros at
-the west and east die edges.
+before any sign-off run on it. There, 13 of the 104,434 cells reach no named neighbour. The fetcher's cells spread
+over most of the region north-east of the keep-out that the floorplan table gives the assembler, while the assembler's
+own cells lie in the street between the cache columns and along the lower cache channel. Part of the lanes sit east of
+the keep-out, between it and the output sequencer. The regions guide placement and are not fences. The route stage's
+global route of that layout left 2,350 gcells over capacity, by 8,175 tracks in all. They lie in the 80 um street
+between the bank columns, most of them at its crossings with the cache channels, along the cache's east edge where the
+channels open, and in the narrow strips beside the macros at the west and east die edges.
 
 .. figure:: placement.png
 
