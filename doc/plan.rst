@@ -176,7 +176,7 @@ Timing exceptions
 -----------------
 
 Each mode's SDC holds the case analysis and the path exceptions below, and no other path is cut or relaxed. Sign-off
-counts the 16 of them over both modes and 6,193 endpoints covered by the path exceptions, the sum of the last column
+counts 16 of them over both modes and 6,193 endpoints covered by the path exceptions, the sum of the endpoint column
 (exceptions check, slow corner, run 04). Case analysis has no endpoint count there. The two clocks are asynchronous,
 so every bound between them is one core period, 7.8 ns, without clock latency.
 
@@ -203,8 +203,8 @@ so every bound between them is one core period, 7.8 ns, without clock latency.
      - ``scan_en``
      - every pin it reaches
      -
-     - The chip holds scan enable low in operation, which removes the scan muxes, the clock gates' test enable and the
-       ``scan_out`` gates from timing.
+     - The chip holds scan enable low in operation, which holds the clock gates' test enables and the ``scan_out``
+       gates constant. The scan data pins inside the flops are still timed, hence the setup cut below.
      - bench, scan quiet check
    * - func
      - ``set_false_path -setup``
@@ -312,12 +312,13 @@ so every bound between them is one core period, 7.8 ns, without clock latency.
 
 Only the setup cut from the core scan inputs lies within one clock. The scan quiet check (``tb/tb_scan_quiet.sv``) is
 bound into the design in every bench run. It drives ``scan_in[15:1]`` with a new pseudo-random value in each core
-cycle, and it fails the run if ``test_mode``, ``scan_en`` or ``scan_out`` is ever high. A register that took scan data
+cycle, and it fails the run if ``test_mode`` or ``scan_en`` is ever high or ``scan_out`` is ever nonzero. A register that took scan data
 while ``scan_en`` is low would then fail the bench's own checks. On the RTL this only confirms the functional mode,
 since the chains are stitched in the layout. The stitched netlist is exercised by sign-off's gate simulation of the
 final layout, which runs the same bench. With the check in place, the twelve bench runs pass in Verilator, the
 ``workload``, ``protocol`` and ``core_reset`` runs pass in the four-state simulator, and sign-off's gate simulation
-passes all 24 runs on the synthesized and final netlists of the layout built after run 04 (flow of commit 4a4ac8e).
+passes all 24 runs, the twelve on each of the synthesized and final netlists of the layout built after run 04 (flow of
+commit 4a4ac8e), each from three random start states and from all ones.
 With ``scan_en`` forced high in a scratch copy, the check fails the ``workload`` run in both simulators.
 
 Every other exception starts at a reset port or crosses between the two clocks, and the structure of each crossing is
