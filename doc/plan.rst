@@ -312,14 +312,14 @@ so every bound between them is one core period, 7.8 ns, without clock latency.
 
 Only the setup cut from the core scan inputs lies within one clock. The scan quiet check (``tb/tb_scan_quiet.sv``) is
 bound into the design in every bench run. It drives ``scan_in[15:1]`` with a new pseudo-random value in each core
-cycle, and it fails the run if ``test_mode`` or ``scan_en`` is ever high or ``scan_out`` is ever nonzero. A register that took scan data
-while ``scan_en`` is low would then fail the bench's own checks. On the RTL this only confirms the functional mode,
-since the chains are stitched in the layout. The stitched netlist is exercised by sign-off's gate simulation of the
-final layout, which runs the same bench. With the check in place, the twelve bench runs pass in Verilator, the
-``workload``, ``protocol`` and ``core_reset`` runs pass in the four-state simulator, and sign-off's gate simulation
-passes all 24 runs, the twelve on each of the synthesized and final netlists of the layout built after run 04 (flow of
-commit 4a4ac8e), each from three random start states and from all ones.
-With ``scan_en`` forced high in a scratch copy, the check fails the ``workload`` run in both simulators.
+cycle, and it fails the run if ``test_mode`` or ``scan_en`` is ever high or ``scan_out`` is ever nonzero. A register
+that took scan data while ``scan_en`` is low would then fail the bench's own checks. On the RTL this only confirms the
+functional mode, since the chains are stitched in the layout. The stitched netlist is exercised by sign-off's gate
+simulation of the final layout, which runs the same bench. With the check in place, the twelve bench runs pass in
+Verilator, the ``workload``, ``protocol`` and ``core_reset`` runs pass in the four-state simulator, and sign-off's
+gate simulation passes all 24 runs, the twelve on each of the synthesized and final netlists of the layout built after
+run 04 (flow of commit 4a4ac8e), each from three random start states and from all ones. With ``scan_en`` forced high
+in a scratch copy, the check fails the ``workload`` run in both simulators.
 
 Every other exception starts at a reset port or crosses between the two clocks, and the structure of each crossing is
 checked by sign-off's crossings check.
