@@ -14,7 +14,7 @@ FAST_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_fast_1p32V_m55C.lib)
 TYPICAL_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_typ_1p20V_25C.lib)
 FLOW_COMMON := flow/setup.tcl flow/geometry.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 
-.PHONY: test all synth floorplan place picture check early cts route eco final gds handoff lef clock-insertion signoff clean force
+.PHONY: test all synth floorplan place picture check early cts route eco final gds handoff lef clock-insertion doc-pictures signoff clean force
 
 all: place
 
@@ -112,9 +112,19 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-# small picture for the documents, 7 um to the pixel
-doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ PICTURE_RESOLUTION=7 openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+# pictures for the documents: macros, keep-out and cells by unit at 4 um to
+# the pixel for the README and at 2 um for the layout chapter, and the gcells
+# that the route stage's global router left over capacity
+doc/layout.png: $(BUILD)/final.odb flow/picture_units.py
+	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 4 > $(BUILD)/layout_picture.log 2>&1
+
+doc/placement.png: $(BUILD)/final.odb flow/picture_units.py
+	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 2 > $(BUILD)/placement_picture.log 2>&1
+
+doc/congestion.png: $(BUILD)/final.odb flow/picture_units.py
+	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 2.5 $(BUILD)/congestion.rpt > $(BUILD)/congestion_picture.log 2>&1
+
+doc-pictures: doc/layout.png doc/placement.png doc/congestion.png
 
 final: $(BUILD)/final.gds $(BUILD)/final.png
 gds: $(BUILD)/final.gds
@@ -177,12 +187,12 @@ signoff/$(DESIGN).sources.toml: $(BUILD)/final.odb flow/power_sources.tcl
 	SOURCES=$@ $(LAYOUT) -log $(BUILD)/power_sources.log flow/power_sources.tcl > /dev/null
 
 # sign-off, then the project's own checks
--include scripts/checks.mk
-include tools/eqcheck.mk
+include scripts/checks.mk
+include tools/rules.mk
 
 signoff: final handoff signoff/$(DESIGN).sources.toml
 	signoff run signoff/$(DESIGN).toml; status=$$?; \
-	$(if $(CHECKS),$(MAKE) -k $(CHECKS) || status=1;) \
+	$(MAKE) -k $(CHECKS) || status=1; \
 	exit $$status
 
 clean:

@@ -172,6 +172,158 @@ Port budgets
      - 8 ns
      - registered at the pins
 
+Timing exceptions
+-----------------
+
+Each mode's SDC holds the case analysis and the path exceptions below, and no other path is cut or relaxed. Sign-off
+counts 16 of them over both modes and 6,193 endpoints covered by the path exceptions, the sum of the endpoint column
+(exceptions check, slow corner, run 04). Case analysis has no endpoint count there. The two clocks are asynchronous,
+so every bound between them is one core period, 7.8 ns, without clock latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 14 18 7 22 15
+
+   * - Mode
+     - Constraint
+     - From
+     - To
+     - Endpoints, run 04
+     - Reason
+     - Covered by
+   * - func
+     - ``set_case_analysis 0``
+     - ``test_mode``
+     - every pin it reaches
+     -
+     - The chip holds test mode low in operation, which removes the reset bypass and the SRAM disable from timing.
+     - bench, scan quiet check
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - every pin it reaches
+     -
+     - The chip holds scan enable low in operation, which holds the clock gates' test enables and the ``scan_out``
+       gates constant. The scan data pins inside the flops are still timed, hence the setup cut below.
+     - bench, scan quiet check
+   * - func
+     - ``set_false_path -setup``
+     - ``scan_in[15:1]``
+     - scan data pins of the first flop of chains 1 to 15
+     - 15
+     - With ``scan_en`` low no register takes scan data. The ports' 8 ns input delay would otherwise be timed into
+       those pins against ``clk``. Hold stays timed.
+     - bench, scan quiet check (within ``clk``)
+   * - func
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset synchronizers
+     - 6
+     - Both resets are asserted asynchronously and released through ``reset_sync``, so only their arrival is bounded.
+     - sign-off crossings, reset scheme; bench runs ``core_reset``, ``apb_reset``, ``resets``
+   * - func
+     - ``set_false_path -hold``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset synchronizers
+     - 6
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - Commit and status acknowledges and the reload request pass ``sync_2ff``, and status data is held stable under its
+       four-phase handshake.
+     - sign-off crossings, synchronizer and qualified schemes; bench runs ``commit``, ``apb_reset``
+   * - func
+     - ``set_false_path -hold``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - as above
+     - as above
+   * - func
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - Commit and status requests pass ``sync_2ff``, and the shadow registers are held stable while the commit is
+       pending.
+     - as above
+   * - func
+     - ``set_false_path -hold``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - as above
+     - as above
+   * - shift
+     - ``set_case_analysis 1``
+     - ``test_mode``
+     - every pin it reaches
+     -
+     - Shift runs with test mode high, which bypasses the reset synchronizers and disables the SRAMs. ``scan_en``
+       stays free, so its tree is timed.
+     - scan flush through every chain
+   * - shift
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset pin of every flop with a reset
+     - 2,325
+     - Test mode takes the resets straight from the pins, past the synchronizers. Both are held inactive while
+       shifting.
+     - listed in sign-off's crossings with this reason, not verified there; the scan flush holds both inactive
+   * - shift
+     - ``set_false_path -hold``
+     - ``rst_n``, ``apb_rst_n``
+     - the reset pin of every flop with a reset
+     - 2,325
+     - as above
+     - as above
+   * - shift
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - as in ``func``
+     - as in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``clk`` registers
+     - ``apb_clk`` registers
+     - 101
+     - as in ``func``
+     - as in ``func``
+   * - shift
+     - ``set_max_delay 7.8 -ignore_clock_latency``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - as in ``func``
+     - as in ``func``
+   * - shift
+     - ``set_false_path -hold``
+     - ``apb_clk`` registers
+     - ``clk`` registers
+     - 278
+     - as in ``func``
+     - as in ``func``
+
+Only the setup cut from the core scan inputs lies within one clock. The scan quiet check (``tb/tb_scan_quiet.sv``) is
+bound into the design in every bench run. It drives ``scan_in[15:1]`` with a new pseudo-random value in each core
+cycle, and it fails the run if ``test_mode`` or ``scan_en`` is ever high or ``scan_out`` is ever nonzero. A register
+that took scan data while ``scan_en`` is low would then fail the bench's own checks. On the RTL this only confirms the
+functional mode, since the chains are stitched in the layout. The stitched netlist is exercised by sign-off's gate
+simulation of the final layout, which runs the same bench. With the check in place, the twelve bench runs pass in
+Verilator, the ``workload``, ``protocol`` and ``core_reset`` runs pass in the four-state simulator, and sign-off's
+gate simulation passes all 24 runs, the twelve on each of the synthesized and final netlists of the layout built after
+run 04 (flow of commit 4a4ac8e), each from three random start states and from all ones. With ``scan_en`` forced high
+in a scratch copy, the check fails the ``workload`` run in both simulators.
+
+Every other exception starts at a reset port or crosses between the two clocks, and the structure of each crossing is
+checked by sign-off's crossings check.
+
 Test
 ----
 
@@ -192,7 +344,7 @@ The macros take 1.853 mm2 (eight 512x64 at 784.48 x 191.34 um, 0.1501 mm2 each, 
 0.0932 mm2 each). With the planned 1.8 mm2 of cells this gives 6.73 mm2, about 2.96 x 2.28 mm. The outline is fixed
 at RTL freeze from the measured cell area. At twelve lanes the cells take 1.616 mm2 after the scan swap, which gives a
 core of 6.397 mm2 (2884.32 x 2222.64 um) and, with margins of 7.68 um and 7.56 um, a die of 2899.68 x 2237.76 um (layout
-chapter, Outline; 54.9% at the floorplan by the project's utilization check).
+chapter, Outline; 54.88% at the floorplan of run 04 by the project's utilization check).
 
 The keep-out for the chip's process and temperature monitor is 300 x 300 um, centred at 60% of the width and 40% of the
 height. It holds no cells, rows, macros, wires, vias or grid. All macros stand in R0 or MX, with their pin edge facing
@@ -209,8 +361,8 @@ the logic that uses them.
      - 10 to 1659
      - 1202 to 2225
      - banks in two columns of four, as two facing pairs per column (R0 above, MX below) around a 112 um channel
-       (118.6 um as placed) that holds the fill data and the read-data flops at the pins, with an 80 um street
-       between the columns
+       (118.6 um as placed in runs 03 and 04) that holds the fill data and the read-data flops at the pins, with an
+       80 um street between the columns
    * - Upper window buffer
      - 10 to 1659
      - 1058 to 1177
@@ -254,9 +406,9 @@ The regions guide placement and are not fences. The table is read off the floorp
 The channels were first planned at 60 um. Each one carries the read data of four banks (256 bits after the flops at
 the pins), their write data and addresses out of its east mouth, and the banks block Metal1 to Metal4, so only Metal3
 and the free two thirds of Metal5 run along it. At 60 um about 860 nets had to leave each mouth across some 354
-tracks, and the router could not finish (runs 02 and 03). At 112 um with an 80 um street between the bank columns,
-which is the only way upright through the cache, the layout routes with no violation. The read path runs west to east
-along the cache channels into the assembler, and its writes reach the window buffers
+tracks, and the global route stayed over capacity (runs 02a, 02b and 02d). At 112 um with an 80 um street between the
+bank columns, which is the only way upright through the cache, the layout routes with no violation (runs 03 and 04).
+The read path runs west to east along the cache channels into the assembler, and its writes reach the window buffers
 through the lane field's east side, so the 192-bit path passes north of the keep-out. Cells with five or more signal
 pins (full adders, four-input muxes, complex gates, scan flops) get one site of padding on each side.
 
