@@ -51,7 +51,7 @@ step abstract_check make abstract-check
 step floorplan_check make THREADS="$threads" check
 step early make THREADS="$threads" early
 step signoff_layout signoff run signoff/vp8_inter.toml --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack --out build/signoff/ci-layout
-step equivalence make THREADS="$threads" eqcheck
+step equivalence make THREADS="$threads" equivalence
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
