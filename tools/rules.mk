@@ -3,11 +3,8 @@ EQCHECK_DB ?= $(BUILD)/final.odb
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 1200
 
-.PHONY: equivalence eqcheck
+.PHONY: equivalence
 
 # The hints are the stages of the synthesis run that the database came from.
 equivalence: $(EQCHECK_DB) $(BUILD)/synth.v
 	THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=$(EQCHECK_WALL) tools/eqcheck.sh $(EQCHECK_DB) $(BUILD)/stages $(RTL)
-
-# The CI script still calls the check by the program's name.
-eqcheck: equivalence
