@@ -119,6 +119,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach window $windows {
     odb::dbObstruction_destroy $window
   }
+
+  # a round that leaves the route unclean ends the stage
+  set report [open $build/reserved_eco_drc.rpt]
+  set left [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if {$left} {
+    error "reserved eco: round $round left $left router violations, see $build/reserved_eco_drc.rpt"
+  }
 }
 set reserved_misses [llength [reserved_offenders]]
 puts "reserved eco: $reserved_misses trunk shapes left within double spacing of a reserved strip"
