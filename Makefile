@@ -190,8 +190,11 @@ signoff/$(DESIGN).sources.toml: $(BUILD)/final.odb flow/power_sources.tcl
 include scripts/checks.mk
 include tools/rules.mk
 
+# SIGNOFF_FLAGS=--record appends the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: final handoff signoff/$(DESIGN).sources.toml
-	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k $(CHECKS) || status=1; \
 	exit $$status
 
