@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off measures most targets of ``vp8_inter``. Five scripts of the project measure the rest, each from a build
+Sign-off measures most targets of ``vp8_inter``. Six scripts of the project measure the rest, each from a build
 product of the flow or of sign-off. Every check prints one verdict line that starts with its name, then ``PASS`` or
 ``FAIL`` and its figure, and exits non-zero on a miss. A missing or unreadable input, an empty section and a program
 that stops with an error count as a miss.
@@ -38,10 +38,20 @@ after sign-off. Each input is a make variable, so a check can be pointed at anot
      - ``scripts/utilization.tcl``
      - ``FLOORPLAN_DEF`` and ``PLACED_DEF`` under ``build/vp8_inter``
      - 55% within one point at the floorplan, width to height 1.3 within 1%
+   * - ``abstract-check``
+     - ``scripts/abstract_check.py``
+     - ``ABSTRACT_LEF``, ``build/vp8_inter/handoff/vp8_inter.lef``, with ``ABSTRACT_DEF`` and the technology LEF
+     - no obstruction or pin over a reserved Metal5 strip (with its spacing) or the keep-out, none on TopMetal2
 
 The DEF files are read in OpenROAD with the flow platform's technology, cell and SRAM LEF, which the layout is made
 with. The two simulations run in the simulator named in ``tools/README.rst`` through ``tools/scan_flush.sh`` and
 ``tools/reset_x_check.sh``, with the PDK's cell and SRAM models.
+
+The abstract check is described with the hand-off views in the integration chapter.
+
+``make sram-timing`` is a report beside the checks. ``scripts/sram_timing.tcl`` reads sign-off's layout and
+parasitics, and prints for each mode and corner each SRAM clock's lead over the mean register clock arrival and the
+worst setup and hold slack into and out of the SRAM pins. It has no limit of its own and fails only when it cannot run.
 
 Rule report
 -----------

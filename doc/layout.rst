@@ -387,7 +387,7 @@ Hand-off views
    * - Layout
      - ``vp8_inter.gds``
    * - Abstract
-     - ``vp8_inter.lef``, with every used layer blocked over the die
+     - ``vp8_inter.lef``, with the reserved Metal5 strips, the keep-out and TopMetal2 left open
    * - Timing models
      - ``vp8_inter_slow.lib``, ``vp8_inter_typical.lib``, ``vp8_inter_fast.lib``
    * - Routed netlist
@@ -399,8 +399,8 @@ Hand-off views
 
 Each Liberty view is written in a session of its own with one corner loaded, because a session with several corners
 gives the fast view the slow corner's clock to output. The views read the SDC without its ``set_driving_cell`` lines,
-which would otherwise count the port driver into every arc. The parasitics come from one set of extraction rules, so
-the three SPEF files differ only in name.
+which would otherwise count the port driver into every arc. Each corner's parasitics are extracted as sign-off extracts
+them. The integration chapter gives the corner and mode of each view, what it rests on and what the chip provides.
 
 Sign-off inputs
 ---------------
