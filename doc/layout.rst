@@ -296,7 +296,38 @@ and capacitance violations and the antenna violations. If the route left no rout
 found, one repair round follows: fillers are removed, slew and capacitance (with the same 20% in hand), setup and hold
 are repaired inside an incremental global route, the wires of every net whose pins changed or moved are destroyed,
 antennas are repaired, the rows are filled again and the detailed router finishes the touched nets. Otherwise the
-database passes unchanged. ``make final`` copies the result to ``final.odb`` and ``final.def`` and streams the GDS.
+database passes unchanged.
+
+The router keeps the trunk rule's double spacing from other wires but only single spacing from a blockage, so a trunk
+wire can land on the track next to a reserved strip, 0.22 um from the wire assumed on it where 0.42 um is needed. The
+stage then finds every Metal5 shape of a trunk net within double spacing of a reserved strip, widens that strip by one
+track on both sides over the shape and 5 um beyond it, destroys the net's wires and routes it again inside an
+incremental global route. Signal wires on the two tracks inside the window move with it. The windows are removed after
+each round, and up to three rounds run; a round that leaves a router violation stops the stage. Widening every strip
+for every net from the floorplan on was weighed at global route and rejected:
+
+.. list-table:: Global route of the same clock tree database
+   :header-rows: 1
+
+   * - Reserved strips
+     - Metal5 capacity
+     - Overflow (tracks over capacity)
+     - Tightest area
+   * - three tracks, as now
+     - 1,033,957
+     - 8,441
+     - 143%
+   * - five tracks, for every net
+     - 594,072
+     - 12,289
+     - 192%, at the street between the bank columns
+
+Routing the trunk nets alone against the widened strips and the signals afterwards was tried as well. The detailed
+router's second call then started from 63,768 violations and stood at 35,043 after two iterations, so it was stopped.
+
+Last, the stage lists every clock net that drives more than eight pins (antenna diodes aside), since sign-off's
+electrical check holds clocks to Liberty's fanout limit of 8. ``make final`` copies the result to ``final.odb`` and
+``final.def`` and streams the GDS.
 
 GDS
 ---
