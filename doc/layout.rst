@@ -197,10 +197,11 @@ the tree fails on nets that already carry one. Leaf nets may use every signal la
 The SRAM clock pins are taken off the net before the tree is built, so that the tree does not balance them with the
 registers. ``flow/sram_clocks.tcl`` then gives each pin its own ``sg13g2_buf_4`` in the first row outside the macro
 halo in front of the pin, so the Metal2 stub into ``A_CLK`` lies on a leaf net. The buffer is fed from a trunk net of
-``clk`` that is reached from the pin through buffers alone (never through a clock gate), that has a free load below
-the fanout limit, and whose arrival lies nearest the register leaves' mean arrival less the offset. Trunk nets within
-900 um are preferred, each counted with 0.2 ps per um of distance. The leaf buffers and their nets are kept out of
-repair.
+``clk`` that is reached from the pin through buffers alone (never through a clock gate), that drives fewer than eight
+pins, and whose arrival lies nearest the register leaves' mean arrival less the offset. Trunk nets within 900 um are
+preferred, each counted with 0.2 ps per um of distance. Each feed's pin count includes the leaves added to it, so that
+no feed passes the fanout limit of 8 (in run 04 eight cache-bank leaves landed on one net and left it at 10). The
+stage fails if no feed has room. The leaf buffers and their nets are kept out of repair.
 
 The offset follows from the read path at the slow corner. The read takes 6.4 to 6.7 ns, 7.04 ns with the 5% derate,
 and the period less setup uncertainty and flop setup leaves about 7.48 ns, so with no offset about 0.44 ns remains for
