@@ -62,7 +62,6 @@
       "tb/tb_header_driver.sv",
       "tb/tb_header_parser.sv",
       "tb/tb_pred_checker.sv",
-      "tb/tb_scan_quiet.sv",
       "tb/vp8_inter_tb.sv"
     ],
     "inc": [],

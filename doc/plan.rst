@@ -197,7 +197,7 @@ so every bound between them is one core period, 7.8 ns, without clock latency.
      - every pin it reaches
      -
      - The chip holds test mode low in operation, which removes the reset bypass and the SRAM disable from timing.
-     - bench, scan quiet check
+     - bench, scan data driven in every run
    * - func
      - ``set_case_analysis 0``
      - ``scan_en``
@@ -205,7 +205,7 @@ so every bound between them is one core period, 7.8 ns, without clock latency.
      -
      - The chip holds scan enable low in operation, which holds the clock gates' test enables and the ``scan_out``
        gates constant. The scan data pins inside the flops are still timed, hence the setup cut below.
-     - bench, scan quiet check
+     - bench, scan data driven in every run
    * - func
      - ``set_false_path -setup``
      - ``scan_in[15:1]``
@@ -213,7 +213,7 @@ so every bound between them is one core period, 7.8 ns, without clock latency.
      - 15
      - With ``scan_en`` low no register takes scan data. The ports' 8 ns input delay would otherwise be timed into
        those pins against ``clk``. Hold stays timed.
-     - bench, scan quiet check (within ``clk``)
+     - bench, scan data driven in every run (within ``clk``)
    * - func
      - ``set_max_delay 7.8 -ignore_clock_latency``
      - ``rst_n``, ``apb_rst_n``
@@ -310,16 +310,14 @@ so every bound between them is one core period, 7.8 ns, without clock latency.
      - as in ``func``
      - as in ``func``
 
-Only the setup cut from the core scan inputs lies within one clock. The scan quiet check (``tb/tb_scan_quiet.sv``) is
-bound into the design in every bench run. It drives ``scan_in[15:1]`` with a new pseudo-random value in each core
-cycle, and it fails the run if ``test_mode`` or ``scan_en`` is ever high or ``scan_out`` is ever nonzero. A register
-that took scan data while ``scan_en`` is low would then fail the bench's own checks. On the RTL this only confirms the
-functional mode, since the chains are stitched in the layout. The stitched netlist is exercised by sign-off's gate
-simulation of the final layout, which runs the same bench. With the check in place, the twelve bench runs pass in
-Verilator, the ``workload``, ``protocol`` and ``core_reset`` runs pass in the four-state simulator, and sign-off's
-gate simulation passes all 24 runs, the twelve on each of the synthesized and final netlists of the layout built after
-run 04 (flow of commit 4a4ac8e), each from three random start states and from all ones. With ``scan_en`` forced high
-in a scratch copy, the check fails the ``workload`` run in both simulators.
+Only the setup cut from the core scan inputs lies within one clock. The testbench holds ``test_mode`` and ``scan_en``
+low and drives ``scan_in[15:1]`` with a new pseudo-random value in each core cycle, and every run fails if
+``scan_out`` is ever nonzero. A register that took scan data while ``scan_en`` is low would then fail the bench's own
+checks. On the RTL this only confirms the functional mode, since the chains are stitched in the layout. The stitched
+netlist is exercised by sign-off's gate simulation of the final layout, which runs the same bench. With the scan data
+driven, the twelve bench runs pass in Verilator and the ``workload``, ``protocol`` and ``core_reset`` runs in the
+four-state simulator (commit of this paragraph). With ``scan_en`` tied high in a scratch copy, the ``workload`` run
+fails in Verilator.
 
 Every other exception starts at a reset port or crosses between the two clocks, and the structure of each crossing is
 checked by sign-off's crossings check.

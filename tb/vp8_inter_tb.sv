@@ -64,6 +64,16 @@ module vp8_inter_tb;
   logic         apb_pslverr;
   logic [15:0]  scan_out;
 
+  // scan data in functional tests
+  // The functional constraints cut setup from scan_in[15:1], because no
+  // register takes scan data while scan_en is low. Those inputs toggle in
+  // every functional test, so a register that took them would fail the
+  // bench's own checks, on the RTL and on the stitched netlist alike.
+  logic [15:0]  scan_noise = 16'hace1;
+
+  always @(negedge clk)
+    scan_noise <= {scan_noise[14:0], scan_noise[15] ^ scan_noise[13] ^ scan_noise[12] ^ scan_noise[10]};
+
   vp8_inter dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -97,7 +107,7 @@ module vp8_inter_tb;
     .apb_pslverr   (apb_pslverr),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (16'h0000),
+    .scan_in       ({scan_noise[15:1], 1'b0}),
     .scan_out      (scan_out)
   );
 
