@@ -316,7 +316,7 @@ low and drives ``scan_in[15:1]`` with a new pseudo-random value in each core cyc
 checks. On the RTL this only confirms the functional mode, since the chains are stitched in the layout. The stitched
 netlist is exercised by sign-off's gate simulation of the final layout, which runs the same bench. With the scan data
 driven, the twelve bench runs pass in Verilator and the ``workload``, ``protocol`` and ``core_reset`` runs in the
-four-state simulator (commit of this paragraph). With ``scan_en`` tied high in a scratch copy, the ``workload`` run
+four-state simulator. With ``scan_en`` tied high in a scratch copy, the ``workload`` run
 fails in Verilator.
 
 Every other exception starts at a reset port or crosses between the two clocks, and the structure of each crossing is
