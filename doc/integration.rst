@@ -231,7 +231,7 @@ clock pin and without the SDC's derates, so the figures are the layout's own. Th
 because their clocks are taken from an earlier branch of the tree on purpose. Skew is the spread of the arrivals in a
 group.
 
-.. list-table:: Clock insertion delay in ns, run 04's layout
+.. list-table:: Clock insertion delay in ns, release layout (run 06)
    :header-rows: 1
 
    * - Corner
@@ -244,63 +244,63 @@ group.
    * - slow
      - ``clk`` flops
      - 14,745
-     - 1.788
-     - 1.937
-     - 2.126
-     - 0.338
+     - 1.772
+     - 1.936
+     - 2.245
+     - 0.473
    * - slow
      - ``clk`` SRAMs
      - 15
-     - 1.064
-     - 1.164
-     - 1.485
-     - 0.421
+     - 1.031
+     - 1.205
+     - 1.519
+     - 0.488
    * - slow
      - ``apb_clk`` flops
      - 418
      - 0.598
      - 0.618
      - 0.633
-     - 0.034
+     - 0.035
    * - typical
      - ``clk`` flops
      - 14,745
-     - 1.176
+     - 1.156
      - 1.276
-     - 1.420
-     - 0.244
+     - 1.490
+     - 0.334
    * - typical
      - ``clk`` SRAMs
      - 15
-     - 0.708
-     - 0.787
-     - 1.011
-     - 0.303
+     - 0.682
+     - 0.822
+     - 1.045
+     - 0.364
    * - typical
      - ``apb_clk`` flops
      - 418
      - 0.393
      - 0.403
-     - 0.416
-     - 0.023
+     - 0.417
+     - 0.024
    * - fast
      - ``clk`` flops
      - 14,745
-     - 0.817
-     - 0.895
-     - 1.014
-     - 0.197
+     - 0.798
+     - 0.892
+     - 1.049
+     - 0.251
    * - fast
      - ``clk`` SRAMs
      - 15
-     - 0.505
-     - 0.569
-     - 0.733
-     - 0.228
+     - 0.481
+     - 0.596
+     - 0.763
+     - 0.282
    * - fast
      - ``apb_clk`` flops
      - 418
-     - 0.272
+     - 0.273
      - 0.283
      - 0.296
      - 0.023
