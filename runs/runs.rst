@@ -134,3 +134,57 @@ global router marked as over capacity. DRC counts the detailed router's violatio
      -
      - 0
      - about 3,666,500
+   * - 05a
+     - reserved strips widened by one track for every net (``05_closure_trials.rst``)
+     - global route
+     -
+     -
+     -
+     - 3,394
+     -
+     -
+   * - 05b
+     - trunk nets routed alone against widened strips, then the rest
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 35,043
+     -
+   * - 05c
+     - feeds counted against the fanout limit, reserved-track ECO
+     - ECO
+     - 0.683
+     - 0
+     - 0.131
+     - 2,443
+     - 0
+     - 3,658,308
+   * - 05d
+     - 05c with the tree built from ``sg13g2_buf_4`` to ``_16`` only
+     - ECO
+     - 0.027
+     - 0
+     - 0.137
+     - 2,313
+     - 0
+     - 3,671,183
+   * - 05e
+     - clock gates as leaves, copies allowed
+     - clock tree, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 05f
+     - 05d with vias held inside pins on Metal1 to Metal3
+     - ECO, failed
+     - -2.270 before repair
+     -
+     - 0.071
+     - 2,313
+     - 2
+     - 3,652,560
