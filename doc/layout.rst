@@ -215,17 +215,18 @@ and the port budgets follow the tree. Setup is then repaired at the slow corner 
 of 0.1 ns.
 
 The tree's figures below come from two runs. Run 03's are the flow's own estimate after the tree, from placement.
-Run 04's are sign-off's, on the extracted final layout, with latency as the mean arrival at the registers and skew as
-the spread over them in the shift mode, where every register is counted.
+Run 06's are sign-off's, on the extracted release layout, with latency as the mean arrival at the registers and skew as
+sign-off's clock skew figure, in the shift mode, where every register is counted. The SRAM offsets are those of
+``make sram-timing`` on sign-off's layout and parasitics.
 
 .. list-table:: Clock tree at the slow corner
    :header-rows: 1
 
    * - Figure
      - ``clk``, run 03
-     - ``clk``, run 04
+     - ``clk``, run 06
      - ``apb_clk``, run 03
-     - ``apb_clk``, run 04
+     - ``apb_clk``, run 06
    * - Sinks
      - 14,745
      - 14,745
@@ -235,21 +236,64 @@ the spread over them in the shift mode, where every register is counted.
      - 1.81 to 1.91 ns
      - 2.07 ns
      - 0.64 to 0.66 ns
-     - 0.83 ns
-   * - Skew between registers
+     - 0.82 ns
+   * - Skew
      - 0.10 ns
-     - 0.18 ns
+     - 0.46 ns
      - 0.01 ns
-     - 0.02 ns
+     -
    * - SRAM clock offset against the register mean
      - 0.30 to 0.82 ns
-     - not measured
+     - 0.44 to 0.94 ns
      -
      -
 
-In run 03 the offsets fell short of the aim where no trunk net with a free load lay near the pin: 0.46 ns at cache
-banks 4 to 7 and 0.30 ns at the west half of the lower window buffer. Run 04 still meets setup and hold in both modes
-at every corner (setup +0.224 ns, hold +0.058 ns, sign-off), but the choice of feed is the first thing to improve.
+The offsets fall short of the aim where no trunk net with a free load lies near the pin. In the release run they span
+0.44 to 0.94 ns at the slow corner, 0.24 to 0.62 ns at the typical and 0.14 to 0.43 ns at the fast one, since the
+tree's own delay shrinks with the corner. The slack into and out of the SRAM pins stays positive in both modes at
+every corner:
+
+.. list-table:: Worst slack at the SRAM pins, release run (``make sram-timing``)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Into the pins, setup
+     - Into the pins, hold
+     - From the pins, setup
+     - From the pins, hold
+   * - func slow
+     - 0.532 ns
+     - 0.367 ns
+     - 0.936 ns
+     - 3.950 ns
+   * - func typical
+     - 3.389 ns
+     - 0.218 ns
+     - 3.624 ns
+     - 2.275 ns
+   * - func fast
+     - 4.961 ns
+     - 0.117 ns
+     - 5.147 ns
+     - 1.321 ns
+   * - shift slow
+     - no timed path
+     - no timed path
+     - 33.123 ns
+     - 3.950 ns
+   * - shift typical
+     - no timed path
+     - no timed path
+     - 35.812 ns
+     - 2.275 ns
+   * - shift fast
+     - no timed path
+     - no timed path
+     - 37.334 ns
+     - 1.321 ns
+
+The plan's offset is therefore restated as at least 0.4 ns at the slow corner, aimed at 0.8 ns, with positive slack
+into and out of every SRAM pin. In the shift mode no timed path ends at an SRAM input.
 
 Routing
 -------
@@ -389,8 +433,8 @@ capacity, by the tracks over capacity in both directions added: yellow for 1 or 
 and dark red for 12 or more. The cells are grey and the macros white. The report comes from the global route before
 repair and detailed routing, so it shows where the detailed router had the least room.
 
-The pictures now in ``doc/`` were drawn from the final layout that the flow of commit 4a4ac8e built after run 04,
-before any sign-off run on it. There, 13 of the 104,434 cells reach no named neighbour. The fetcher's cells spread
+The pictures now in ``doc/`` were drawn from the release layout (run 06), which is the same layout that the flow of
+commit 4a4ac8e first built after run 04; the pictures came out identical. There, 13 of the 104,434 cells reach no named neighbour. The fetcher's cells spread
 over most of the region north-east of the keep-out that the floorplan table gives the assembler, while the assembler's
 own cells lie in the street between the cache columns and along the lower cache channel. Part of the lanes sit east of
 the keep-out, between it and the output sequencer. The regions guide placement and are not fences. The route stage's
