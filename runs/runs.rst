@@ -188,3 +188,12 @@ global router marked as over capacity. DRC counts the detailed router's violatio
      - 2,313
      - 2
      - 3,652,560
+   * - 06
+     - release 1.0 from a fresh clone of ef1c436 (``06_release.rst``)
+     - sign-off, PASS
+     - 0.257
+     - 0
+     - 0.089
+     - 2,443
+     - 0
+     - 3,658,308
