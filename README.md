@@ -8,36 +8,41 @@ sg13g2_stdcell library and fifteen single-port SRAMs, for 128 MHz at the slow co
 
 ![layout](doc/layout.png)
 
-The final layout built after run 04: macros, the keep-out in red and the standard cells coloured by unit (legend in
+The release layout: macros, the keep-out in red and the standard cells coloured by unit (legend in
 [doc/layout.rst](doc/layout.rst), Pictures).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The figures below come from run 04, the layout of commit 0598ee1 (RTL frozen at
-commit 8fd6c70), taken by `make final` from synthesis to a routed, filled GDS and through one whole sign-off run and
-the project's own scripts. Sign-off passed 28 checks and failed two: one clock buffer over the fanout limit, and the
-record check, whose pending row had emptied. The rule report fails on its clock-layer and reserved-track counts. Each
-miss stands in `signoff/pending` with its figure and cause.
+Release 1.0 is commit ef1c436 (RTL frozen at 8fd6c70). Its figures come from run 06 ([runs/06_release.rst](runs/06_release.rst)):
+a fresh clone with an empty `build/` taken by `make signoff` from synthesis to a routed, filled GDS, the hand-off views,
+one whole sign-off run and the project's own scripts. Sign-off ended in **SIGNOFF PASS** (29 checks passed, five not
+applicable). The project's rule report still fails on one of its four counts, so the delivery's acceptance, a passing
+sign-off with a clean rule report, is **not yet met**. The miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup +0.224 ns, hold +0.058 ns | sign-off, run 04 |
+| Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup +0.257 ns, hold +0.089 ns | sign-off, run 06 |
 | Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | bench, test=workload and test=throughput |
-| Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12 | sign-off size, run 04 |
-| Utilization at the floorplan | 55% | 54.88% | own check, run 04 |
-| Outline | 1.3:1 rectangle | 2899.68 x 2237.76 um (1.296) | run 04 |
-| Static IR drop, current density | at most 3% per rail, LEF DC limits | passed; worst segment 17% of its limit | sign-off and own check, run 04 |
-| Router and antenna violations, DRC, LVS | none | none | sign-off, run 04 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | one clock buffer at fanout 10 against 8 | sign-off, run 04 (open) |
-| Rule report | four counts of zero | clock segments on Metal1 to Metal3 4,960; Metal5 clock shapes near reserved tracks 1,181; unpadded cells 0; keep-out objects 0 | own check, run 04 (open) |
-| Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 04 |
-| Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs in both simulators; 99.5% and 98.8%; 28 of 30 and 20 of 20; 24 of 24 | sign-off, run 04 |
-| Equivalence of the final netlist | proved | proved by the flow's check and by sign-off | CI, run 04 |
-| Power on the workload | no limit | 106.1 mW | sign-off, run 04 |
+| Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12; 104,436 placed | sign-off size and placement, run 06 |
+| Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off goals, run 06 |
+| Utilization at the floorplan | 55% | 54.88% | own check, run 06 |
+| Static IR drop, current density | at most 3% per rail, LEF DC limits | 0.14%; worst segment 16.4% of its limit | sign-off and own check, run 06 |
+| Router and antenna violations, DRC, LVS | none | none (main rule decks) | sign-off, run 06 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | none over | sign-off, run 06 |
+| Rule report | four counts of zero | clock shapes on Metal1 to Metal3 1,015; unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 06 (open) |
+| Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 06 |
+| Hand-off abstract | reserved strips and keep-out open | passed | own check, run 06 |
+| Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs in both simulators; 99.5% and 98.8%; 30 of 30 and 20 of 20; 24 of 24 | sign-off, run 06 |
+| Equivalence of the final netlist | proved | proved by sign-off and by the flow's check | sign-off run 06, CI |
+| Power on the workload | no limit | 106.1 mW | sign-off, run 06 |
 
 Closed: the full-size RTL, bench, model and constraints of both modes, the flow to GDS with its ECO stage and hand-off
-views, timing, drop, DRC and LVS. Open: the clock fanout miss, the rule report's two counts, and two mutants that only
-cycle timing shows (doc/verification.rst).
+views, timing, drop, DRC, LVS, the clock fanout, the reserved-track spacing, the SRAM clock offset (restated in the
+plan) and every finding of the design review.
+
+Open: the rule report's clock-shape count. The shapes are via landings and the router's Metal3 patches that pass the
+outline of a clock gate or buffer by less than 0.3 um where the pin lies near the cell's edge; three trials cut the
+count to 380 at best but lost timing margin or the route ([runs/05_closure_trials.rst](runs/05_closure_trials.rst)).
 
 ## Documents
 
@@ -60,9 +65,10 @@ platform in `$FLOW_HOME`. `build/` holds every result and can be deleted.
 
 | Command | Does |
 |---|---|
-| `make test` | what CI runs: the unit benches, the model's self-test, the own checks' self-test, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off, the floorplan check and the equivalence check |
+| `make test` | what CI runs: the unit benches, the model's self-test, the own checks' self-test, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the abstract and its check, the early sign-off, the floorplan check, sign-off's layout and timing checks and the equivalence check |
 | `tools/bench.sh verilator` | the twelve top-level bench runs in Verilator (for the four-state simulator see [tools/README.rst](tools/README.rst)) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to a stage |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
-| `make signoff` | the whole sign-off run and the project's own scripts |
+| `make signoff` | the whole sign-off run and the project's own scripts (`SIGNOFF_FLAGS=--record` appends the figures to `runs/signoff.csv`) |
+| `make sram-timing`, `make doc-pictures` | the SRAM clock offset and pin slack from sign-off's output; the pictures in `doc/` |
 | `python3 tests/gen_cases.py` | rebuilds the bench's cases from the reference model |
