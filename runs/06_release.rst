@@ -131,8 +131,23 @@ The miss stands in ``signoff/pending`` with this figure.
 corner and positive setup and hold slack into and out of every SRAM pin in both modes at every corner (the layout
 chapter's table).
 
+Release bars
+------------
+
+``signoff run signoff/vp8_inter.toml --release`` then ran on the same build, into a folder of its own. It ended in
+SIGNOFF PASS with 30 checks passed (the record check now compared the 19 recorded figures and passed), and frozen,
+rebuilt, levels and faults not applicable. Its DRC check noted that the kit's extra rules are not run for a release of
+over 10,000 cells.
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vp8_inter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars do not read the project's own rule report, which still fails on its clock-shape count, so the
+delivery's acceptance (a passing sign-off with a clean rule report) is not met by this release.
+
 Not run or not checked
 ----------------------
 
-The DRC decks' extra rules and the release bars were run once each on this layout afterwards; their outcome is below.
 The hand-off views were written but not used in a chip-level run.
