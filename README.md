@@ -16,8 +16,9 @@ The release layout: macros, the keep-out in red and the standard cells coloured 
 Release 1.0 is commit ef1c436 (RTL frozen at 8fd6c70). Its figures come from run 06 ([runs/06_release.rst](runs/06_release.rst)):
 a fresh clone with an empty `build/` taken by `make signoff` from synthesis to a routed, filled GDS, the hand-off views,
 one whole sign-off run and the project's own scripts. Sign-off ended in **SIGNOFF PASS** (29 checks passed, five not
-applicable). The project's rule report still fails on one of its four counts, so the delivery's acceptance, a passing
-sign-off with a clean rule report, is **not yet met**. The miss stands in `signoff/pending`.
+applicable), and the release bars passed with 30. The project's rule report still fails on one of its four counts,
+so the design is **not signed off** against the delivery's acceptance, which asks for a passing sign-off with a clean
+rule report. The miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
