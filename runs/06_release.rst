@@ -147,7 +147,22 @@ over 10,000 cells.
 The release bars do not read the project's own rule report, which still fails on its clock-shape count, so the
 delivery's acceptance (a passing sign-off with a clean rule report) is not met by this release.
 
+Extra rule decks
+----------------
+
+The DRC decks' extra rules ran once on the release layout, through sign-off's DRC check alone with a scratch copy of
+the configuration that enabled them (outside the project, into a folder of its own). The check passed: 862 KLayout
+rules against 590 for the main decks, no violation, in 71 minutes. As in the main run, the two SRAM macros are black
+boxes (the kit's own layouts are not checked inside) and metal density was not checked.
+
+::
+
+    PASS  drc          3 of 3 items passed, 4248 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
 Not run or not checked
 ----------------------
 
-The hand-off views were written but not used in a chip-level run.
+The hand-off views were written but not used in a chip-level run. Metal density was not checked by any run, and the
+SRAM macros' insides were not checked by DRC.

@@ -28,7 +28,7 @@ rule report. The miss stands in `signoff/pending`.
 | Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off goals, run 06 |
 | Utilization at the floorplan | 55% | 54.88% | own check, run 06 |
 | Static IR drop, current density | at most 3% per rail, LEF DC limits | 0.14%; worst segment 16.4% of its limit | sign-off and own check, run 06 |
-| Router and antenna violations, DRC, LVS | none | none (main rule decks) | sign-off, run 06 |
+| Router and antenna violations, DRC, LVS | none | none; the extra rule decks also clean (run once) | sign-off, run 06 |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | none over | sign-off, run 06 |
 | Rule report | four counts of zero | clock shapes on Metal1 to Metal3 1,015; unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 06 (open) |
 | Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 06 |
