@@ -73,24 +73,21 @@ set mean [expr {$total / $count}]
 proc worst {args} {
   set slacks [lmap path [find_timing_paths {*}$args] { get_property $path slack }]
   if {![llength $slacks]} {
-    return "no timed path,"
+    return "no timed path"
   }
-  format "%.3f ns," [tcl::mathfunc::min {*}$slacks]
+  format "%.3f ns" [tcl::mathfunc::min {*}$slacks]
 }
 
 set offsets {}
-foreach name $srams {
-  set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  lappend offsets [expr {$mean - $arrival}]
-}
 set into {}
 set from {}
 foreach name $srams {
+  lappend offsets [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
   lappend into {*}[get_pins -filter "direction == input" $name/*]
   lappend from {*}[get_pins -filter "direction == output" $name/*]
 }
 puts [format "sram timing: %s %s, register mean %.3f ns, SRAM clocks %.3f to %.3f ns before it" $mode $corner \
   $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-puts "sram timing: $mode $corner, into the SRAM pins setup [worst -path_delay max -to $into] hold [string trimright [worst -path_delay min -to $into] ,]"
-puts "sram timing: $mode $corner, from the SRAM pins setup [worst -path_delay max -through $from] hold [string trimright [worst -path_delay min -through $from] ,]"
+puts "sram timing: $mode $corner, into the SRAM pins setup [worst -path_delay max -to $into], hold [worst -path_delay min -to $into]"
+puts "sram timing: $mode $corner, from the SRAM pins setup [worst -path_delay max -through $from], hold [worst -path_delay min -through $from]"
 verdict "PASS, $mode $corner" 0
