@@ -23,7 +23,7 @@ rule report. The miss stands in `signoff/pending`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup +0.257 ns, hold +0.089 ns | sign-off, run 06 |
-| Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | bench, test=workload and test=throughput |
+| Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | sign-off bench (test=workload and test=throughput), run 06 |
 | Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12; 104,436 placed | sign-off size and placement, run 06 |
 | Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off goals, run 06 |
 | Utilization at the floorplan | 55% | 54.88% | own check, run 06 |
