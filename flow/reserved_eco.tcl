@@ -19,16 +19,7 @@ foreach obstruction [$block getObstructions] {
 set strips [lsort -integer -index 0 $strips]
 puts "reserved eco: [llength $strips] reserved strips"
 
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
-      lappend trunk_nets $net
-      break
-    }
-  }
-}
+set trunk_nets [trunk_nets]
 
 # Metal5 rectangles of a routed net: segments and via landings
 proc metal5_rects {net} {

@@ -13,16 +13,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 # Every clock net that drives another tree cell (a buffer or a clock gate)
 # gets double spacing on Metal4 and Metal5, its only layers.
 create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2}
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
-      lappend trunk_nets [$net getName]
-      break
-    }
-  }
-}
+set trunk_nets [lmap net [trunk_nets] { $net getName }]
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

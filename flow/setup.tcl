@@ -77,3 +77,19 @@ proc report_timing_summary {} {
   report_clock_skew
   report_design_area
 }
+
+# clock nets that drive another tree cell (a buffer, an inverter or a clock
+# gate), which are routed on Metal4 and Metal5 under the trunk rule
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
