@@ -66,8 +66,8 @@ requires in its deliverables. The first five offenders of each kind are printed 
      - What counts
      - Source of the rule
    * - Clock shapes
-     - A wire, via landing or patch on Metal1 to Metal3 of an upper clock net that does not lie within the footprint
-       of a cell or port pin that the net connects
+     - A wire, via landing or patch on Metal1 to Metal3 of an upper clock net that neither lies within the footprint
+       of a cell or port pin that the net connects nor belongs to the via stack on one pin
      - Plan, Clocks and resets (trunk on Metal4 and Metal5 above the leaf buffers)
    * - Unpadded cells
      - A cell with five or more signal pins that has another instance within one site (0.48 um) on either side in its
@@ -84,11 +84,58 @@ A clock net is any net reached from ``clk`` or ``apb_clk`` through buffers, inve
 corner's Liberty marks them. It is an upper net when one of its loads is such a cell that itself drives a load. The
 tree builder's dummy loads drive nothing, so they leave a leaf net a leaf.
 
-Cell pins lie on Metal1, so every upper net has to come down to its pins through Metal2 and Metal3. A shape on
-Metal1 to Metal3 that lies entirely within the footprint of a cell whose pin the net connects, or within the net's
-port pin, is pin access and does not count. Every other shape on those layers counts, whether a wire, the landing of
-a via or a patch that the router adds, because it is routing between cells. The report prints how many shapes it
-took as pin access and the longest of them, so that a long run of wire over a large cell is seen.
+Cell pins lie on Metal1, so every upper net comes down to each of its pins through a stack of vias, and every via
+needs a landing on the metal below and above its cut. A shape on Metal1 to Metal3 is pin access, and does not count,
+in two cases:
+
+* it lies entirely within the footprint of a cell whose pin the net connects, or within the net's port pin;
+* it belongs to the via stack that stands on one pin. The group of shapes and cuts below Metal4 that touch it, directly
+  or through each other, touches that pin and no other pin of the net, and no part of the shape lies further beyond
+  the edge of a cut of that group than a landing of its layer needs.
+
+Every other shape counts: a wire between two pins or two stacks, a shape that reaches further than its landing, and a
+shape that touches no pin, such as a jog of the trunk down to Metal3.
+
+The reach of a landing follows from the technology LEF. A landing of minimum width w must still have the layer's
+minimum area A, so it is A/w long. It must enclose the cut at its end by the larger value of the cut layer's
+``ENCLOSURE`` rule, 0.05 um on Via1 to Via3. With the cut (0.19 um square in every via of the LEF) at one end, the far
+end of the landing lies A/w - 0.05 - 0.19 um beyond the cut's edge. The script reads the area, width and enclosure
+from the technology LEF and the cut from each via as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Minimum area (um2)
+     - Minimum width (um)
+     - Landing length A/w (um)
+     - Reach beyond the cut (um)
+   * - Metal1
+     - 0.09
+     - 0.16
+     - 0.5625
+     - 0.3225
+   * - Metal2
+     - 0.144
+     - 0.20
+     - 0.72
+     - 0.48
+   * - Metal3
+     - 0.144
+     - 0.20
+     - 0.72
+     - 0.48
+
+The yield rule keeps the trunk on Metal4 and Metal5 so that clock routing does not load the crowded lower layers. The
+stack onto a pin is needed whatever layers the trunk uses, and its landings join nothing to anything else. Whether a
+landing passes the cell outline by a fraction of a micron then depends only on how close to the cell edge the pin
+lies (0.32 um for the clock gate's ``GCLK``). Up to release 1.0 the reading counted every shape outside a connected
+footprint, landings included (1,015 shapes in run 06). It was restated after release 1.0 to follow the rule's purpose,
+and it stays strict: any wire on the lower layers beyond one landing still counts.
+
+The report prints how many shapes it took as pin access in each case and the longest within a footprint, so that a
+long run of wire over a large cell is seen, and it groups the counted shapes by cause and by the cell pin they stand
+on.
 
 Padded cells are those of the cell LEF with five or more pins that are not supplies (19 cells, scan flops among them).
 Fill and decap cells (class CORE SPACER) are not neighbours, while macros are.
@@ -187,6 +234,9 @@ Self-test
 good input that it must pass, and a missing file that it must fail. The inputs are small files in
 ``tests/cases/checks``.
 
+The rule report's good input holds a clock gate whose Metal3 landing passes the cell outline by 0.16 um, within its
+reach, so the good case fails if the via-stack reading is lost.
+
 .. list-table::
    :header-rows: 1
 
@@ -197,6 +247,16 @@ good input that it must pass, and a missing file that it must fail. The inputs a
      - ``rule_report_bad.def``
      - a clock trunk on Metal2, a scan flop abutting a NAND gate, a data wire on a reserved track and a clock wire one
        track from one, an inverter in the keep-out
+   * - Rule report
+     - ``rule_report_trunk.def``
+     - a Metal3 wire between two clock buffers
+   * - Rule report
+     - ``rule_report_gate_wire.def``
+     - a Metal2 wire of 1.5 um from a clock gate's ``GCLK`` to a via outside the cell
+   * - Rule report
+     - ``rule_report_long_landing.def``
+     - a Metal3 landing at the clock gate's ``GCLK``, 0.32 um from the cell edge, drawn 1.2 um beyond the cut centre
+       where its minimum area needs 0.575
    * - Rule report
      - ``utilization_good.def``
      - no signal routing

@@ -50,6 +50,27 @@ proc show_rect {rect} {
   return "([um $x1] [um $y1]) ([um $x2] [um $y2])"
 }
 
+# a master's rectangle as placed, by the instance's orientation and origin
+proc placed_rect {inst rect} {
+  lassign $rect x1 y1 x2 y2
+  lassign [$inst getOrigin] ox oy
+  set corners {}
+  foreach {x y} [list $x1 $y1 $x2 $y2] {
+    switch [$inst getOrient] {
+      R0 { lappend corners $x $y }
+      MX { lappend corners $x [expr {-$y}] }
+      MY { lappend corners [expr {-$x}] $y }
+      R180 { lappend corners [expr {-$x}] [expr {-$y}] }
+      R90 { lappend corners [expr {-$y}] $x }
+      R270 { lappend corners $y [expr {-$x}] }
+      MXR90 { lappend corners $y $x }
+      MYR90 { lappend corners [expr {-$y}] [expr {-$x}] }
+    }
+  }
+  lassign $corners ax ay bx by
+  list [expr {min($ax, $bx) + $ox}] [expr {min($ay, $by) + $oy}] [expr {max($ax, $bx) + $ox}] [expr {max($ay, $by) + $oy}]
+}
+
 # layer and rectangle of each box of a via placed at x y
 proc via_rects {via x y} {
   set rects {}
@@ -252,17 +273,108 @@ while {[llength $queue]} {
 }
 
 # clock shapes below Metal4
-# Cell pins lie on Metal1, so an upper clock net must come down to each pin
-# through Metal2 and Metal3. A shape on Metal1 to Metal3 that lies within the
-# footprint of a cell or port pin that the net connects is taken as pin
-# access. Every other shape on those layers, wire, via landing or patch, is
-# routing between cells and counts.
+# An upper clock net comes down to each cell pin on Metal1 through a via
+# stack. A shape on Metal1 to Metal3 is pin access when it lies within the
+# footprint of a cell or port pin that the net connects, or when it belongs to
+# the stack on one pin: the group of touching shapes and cuts below Metal4
+# that holds it touches that pin and no other, and it lies within the reach
+# of a cut of the group that a landing of minimum area needs. Every other
+# shape, wire, landing or patch, counts.
 set low_layers {}
 foreach name {Metal1 Metal2 Metal3} {
   lappend low_layers [$tech findLayer $name]
 }
+set stack_layers $low_layers
+foreach name {Via1 Via2 Via3} {
+  lappend stack_layers [$tech findLayer $name]
+}
+
+# end enclosure of each cut layer on the metal below and above, from the
+# technology LEF's ENCLOSURE rules (the larger value of a rule binds at the
+# end of a minimum-width landing)
+set enclosures {}
+set stream [open $platform/lef/sg13g2_tech.lef]
+set cut_name ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set cut_name $name
+  } elseif {[regexp {^\s*ENCLOSURE\s+(BELOW\s+|ABOVE\s+)?([0-9.]+)\s+([0-9.]+)\s*;} $line -> side first second]} {
+    set sides [expr {[string trim $side] eq "" ? {BELOW ABOVE} : [string trim $side]}]
+    foreach side $sides {
+      dict set enclosures $cut_name $side [expr {max($first, $second)}]
+    }
+  }
+}
+close $stream
+
+# length of a minimum-area landing at minimum width less the end enclosure,
+# in dbu, for each metal and adjacent cut layer; the cut's own size comes off
+# at each cut
+set reaches {}
+foreach layer $low_layers {
+  set area [$layer getArea]
+  set width [ord::dbu_to_microns [$layer getWidth]]
+  foreach {cut side} [list [$layer getLowerLayer] ABOVE [$layer getUpperLayer] BELOW] {
+    if {$cut ni $stack_layers} continue
+    if {![dict exists $enclosures [$cut getName] $side] || $area <= 0} {
+      verdict "FAIL, no enclosure or minimum area for [$layer getName] over [$cut getName] in the technology LEF" 1
+    }
+    set reach [expr {$area / $width - [dict get $enclosures [$cut getName] $side]}]
+    dict set reaches [$layer getName] [$cut getName] [ord::microns_to_dbu $reach]
+  }
+}
+foreach layer $low_layers {
+  set text {}
+  dict for {cut reach} [dict get $reaches [$layer getName]] {
+    lappend text "$cut [um $reach]"
+  }
+  puts "landing length less end enclosure on [$layer getName]: [join $text {, }] um"
+}
+
+proc touches {first second} {
+  lassign $first ax1 ay1 ax2 ay2
+  lassign $second bx1 by1 bx2 by2
+  expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+proc joined {first_layer second_layer} {
+  expr {$first_layer eq $second_layer || [$first_layer getLowerLayer] eq $second_layer ||
+    [$first_layer getUpperLayer] eq $second_layer}
+}
+
+proc group_of {parents index} {
+  while {[lindex $parents $index] != $index} {
+    set index [lindex $parents $index]
+  }
+  return $index
+}
+
+# pins of a net as {label layer x1 y1 x2 y2}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set mterm [$iterm getMTerm]
+    set label "[[$inst getMaster] getName] [$mterm getName]"
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend pins [list $label $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list "port [$bterm getName]" [$box getTechLayer] {*}[rect_of $box]]
+      }
+    }
+  }
+  return $pins
+}
+
 set clock_offenders {}
-set access_count 0
+set offender_kinds {}
+set footprint_count 0
+set stack_count 0
 set access_longest 0
 set access_longest_net ""
 dict for {name net} $upper_nets {
@@ -277,8 +389,54 @@ dict for {name net} $upper_nets {
       }
     }
   }
+
+  # groups of touching shapes and cuts below Metal4
+  set shapes {}
   foreach shape [wire_shapes $net] {
-    set rect [lassign $shape kind layer]
+    if {[lindex $shape 1] in $stack_layers} {
+      lappend shapes $shape
+    }
+  }
+  set count [llength $shapes]
+  set parents {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend parents $index
+  }
+  for {set first 0} {$first < $count} {incr first} {
+    set first_rect [lrange [lindex $shapes $first] 2 5]
+    set first_layer [lindex $shapes $first 1]
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      if {![joined $first_layer [lindex $shapes $second 1]]} continue
+      if {![touches $first_rect [lrange [lindex $shapes $second] 2 5]]} continue
+      set first_group [group_of $parents $first]
+      set second_group [group_of $parents $second]
+      if {$first_group != $second_group} {
+        lset parents $second_group $first_group
+      }
+    }
+  }
+
+  # pins and cuts of each group
+  set group_pins {}
+  set group_cuts {}
+  set pins [net_pins $net]
+  for {set index 0} {$index < $count} {incr index} {
+    set group [group_of $parents $index]
+    set rect [lassign [lindex $shapes $index] kind layer]
+    if {[$layer getType] eq "CUT"} {
+      dict lappend group_cuts $group [list [$layer getName] {*}$rect]
+      continue
+    }
+    foreach pin $pins {
+      set pin_rect [lassign $pin label pin_layer]
+      if {$pin_layer eq $layer && [touches $rect $pin_rect]} {
+        dict set group_pins $group $label 1
+      }
+    }
+  }
+
+  for {set index 0} {$index < $count} {incr index} {
+    set rect [lassign [lindex $shapes $index] kind layer]
     if {$layer ni $low_layers} continue
     set covered 0
     foreach footprint $footprints {
@@ -288,19 +446,46 @@ dict for {name net} $upper_nets {
       }
     }
     if {$covered} {
-      incr access_count
+      incr footprint_count
       lassign $rect x1 y1 x2 y2
       set length [expr {max($x2 - $x1, $y2 - $y1)}]
       if {$length > $access_longest} {
         set access_longest $length
         set access_longest_net $name
       }
-    } else {
-      lappend clock_offenders "$kind of $name [$layer getName] [show_rect $rect]"
+      continue
     }
+    set group [group_of $parents $index]
+    set touched [expr {[dict exists $group_pins $group] ? [dict keys [dict get $group_pins $group]] : {}}]
+    set reason ""
+    if {[llength $touched] == 0} {
+      set reason "on no pin"
+    } elseif {[llength $touched] > 1} {
+      set reason "joins [llength $touched] pins"
+    } else {
+      set reason "beyond its landing"
+      set cuts [expr {[dict exists $group_cuts $group] ? [dict get $group_cuts $group] : {}}]
+      foreach cut $cuts {
+        set cut_rect [lassign $cut cut_name]
+        if {![dict exists $reaches [$layer getName] $cut_name]} continue
+        lassign $cut_rect cx1 cy1 cx2 cy2
+        set reach [expr {[dict get $reaches [$layer getName] $cut_name] - max($cx2 - $cx1, $cy2 - $cy1)}]
+        if {[inside $rect [list [expr {$cx1 - $reach}] [expr {$cy1 - $reach}] [expr {$cx2 + $reach}] [expr {$cy2 + $reach}]]]} {
+          set reason ""
+          break
+        }
+      }
+    }
+    if {$reason eq ""} {
+      incr stack_count
+      continue
+    }
+    set where [expr {[llength $touched] ? [join $touched { and }] : "no pin"}]
+    lappend clock_offenders "$kind of $name [$layer getName] [show_rect $rect], $reason ($where)"
+    dict incr offender_kinds "$reason, [lindex $touched 0]"
   }
 }
-puts "clock pin access: $access_count shapes on Metal1 to Metal3 within a connected footprint, longest [um $access_longest] um ($access_longest_net)"
+puts "clock pin access: $footprint_count shapes on Metal1 to Metal3 within a connected footprint, longest [um $access_longest] um ($access_longest_net); $stack_count more in the via stack on one pin"
 
 # padding
 # Cells with five or more signal pins keep one free site on each side in
@@ -423,7 +608,6 @@ foreach inst $insts {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   # metal5 obstructions and pins of macros
-  set transform [$inst getTransform]
   set boxes [$master getObstructions]
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
@@ -432,9 +616,7 @@ foreach inst $insts {
   }
   foreach box $boxes {
     if {[$box getTechLayer] ne $metal5} continue
-    set rect [odb::new_Rect {*}[rect_of $box]]
-    $transform apply $rect
-    check_reserved "instance [$inst getName]" [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] 0
+    check_reserved "instance [$inst getName]" [placed_rect $inst [rect_of $box]] 0
   }
 }
 foreach row $rows {
@@ -478,6 +660,12 @@ foreach {title offenders} [list \
   }
   if {$count > $shown} {
     puts "  and [expr {$count - $shown}] more"
+  }
+}
+if {[dict size $offender_kinds]} {
+  puts "clock shapes by cause and pin:"
+  foreach {kind number} [lsort -stride 2 -index 1 -integer -decreasing $offender_kinds] {
+    puts "  $number $kind"
   }
 }
 lassign $counts clock_count padding_count reserved_count keepout_count

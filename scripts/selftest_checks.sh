@@ -41,9 +41,11 @@ expect() {
 }
 
 # rule report
-# The trunk case has one upper clock net with a Metal3 wire between two cells
-# and nothing else wrong.
-for kind in bad trunk good; do
+# Each of the trunk, gate_wire and long_landing cases has one clock shape
+# wrong and nothing else: a Metal3 wire between two cells, a Metal2 wire of
+# 1.5 um from a clock gate's output to a via outside the cell, and a Metal3
+# landing at a pin near the cell edge longer than its minimum area needs.
+for kind in bad trunk gate_wire long_landing good; do
   want=$([ $kind = good ] && echo pass || echo fail)
   expect rule_report_$kind $want "rule report" \
     env RULE_DEF=$cases/rule_report_$kind.def "${tcl[@]}" scripts/rule_report.tcl
