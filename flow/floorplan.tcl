@@ -140,6 +140,18 @@ set_io_pin_constraint -pin_names {pred_*} -region right:$middle-$die_height
 set_io_pin_constraint -pin_names {apb_* scan_* test_mode clk rst_n} -region bottom:1600-2155
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
+# clock ports on metal4
+# Each clock's port keeps the place found above and moves up to Metal4, so
+# the net to its tree root runs on the trunk layers from the edge.
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set bterm [$block findBTerm [get_name $port]]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    place_pin -pin_name [$bterm getName] -layer Metal4 -location [dbu_to_microns $centre] -pin_size {0.2 0.72} -force_to_die_boundary
+  }
+}
+
 source flow/scan_swap.tcl
 source flow/pdn.tcl
 
