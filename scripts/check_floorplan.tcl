@@ -221,6 +221,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# clock ports on metal4 alone
+foreach name {clk apb_clk} {
+  set bterm [$block findBTerm $name]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  if {![llength $layers]} {
+    fail "clock pin $name has no shape"
+  } elseif {$layers ne "Metal4"} {
+    fail "clock pin $name on {$layers}, not Metal4 alone"
+  }
+}
+
 # metal5 reservation
 # Track k is reserved when k mod 9 is 3, 4 or 5, counted from the first row's
 # lower edge. Nothing of the block may touch the strip from half a pitch below
