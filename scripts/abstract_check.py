@@ -9,6 +9,8 @@ KEEPOUT_SIZE = 300.0
 TRACK_PITCH = 0.42
 BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
+CLOCK_PORTS = ["clk", "apb_clk"]
+CLOCK_LAYER = "Metal4"
 
 
 def verdict(text, code):
@@ -53,19 +55,20 @@ def spacing(width, run, runs, rows):
     return row[column]
 
 
-# die and lowest row of the layout
+# die, lowest row and clock pins of the layout
 def read_layout(path):
     die = None
     dbu = None
     rows = []
+    pins = {}
+    entry = None
+    in_pins = False
     try:
         stream = open(path)
     except OSError as error:
         verdict(f"FAIL, cannot read {path} ({error.strerror})", 1)
     with stream:
         for line in stream:
-            if line.startswith("COMPONENTS"):
-                break
             if line.startswith("UNITS DISTANCE MICRONS"):
                 dbu = int(line.split()[3])
             elif line.startswith("DIEAREA"):
@@ -73,9 +76,38 @@ def read_layout(path):
                 die = numbers[:4]
             elif line.startswith("ROW "):
                 rows.append(int(line.split()[4]))
+            elif line.startswith("PINS "):
+                in_pins = True
+            elif line.startswith("END PINS"):
+                break
+            elif in_pins:
+                words = line.split()
+                if words[:1] == ["-"]:
+                    entry = words[1] if words[1] in CLOCK_PORTS else None
+                    if entry:
+                        pins[entry] = ""
+                if entry:
+                    pins[entry] += line
     if dbu is None or die is None or not rows:
         verdict(f"FAIL, no units, die area or rows in {path}", 1)
-    return [value / dbu for value in die], min(rows) / dbu
+    die = [value / dbu for value in die]
+    return die, min(rows) / dbu, {name: clock_pin(name, text, dbu, die, path) for name, text in pins.items()}
+
+
+# The pin's shapes in um from the die's corner, as the abstract gives them.
+# Only one port placed in orientation N is read, which is how the flow writes
+# an edge pin.
+def clock_pin(name, text, dbu, die, path):
+    places = re.findall(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", text)
+    shapes = re.findall(r"\+\s*LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if len(places) != 1 or places[0][2] != "N" or not shapes or text.count("+ PORT") > 1:
+        verdict(f"FAIL, pin {name} in {path} is not one port placed in orientation N", 1)
+    x, y = (int(value) for value in places[0][:2])
+    found = []
+    for layer, x1, y1, x2, y2 in shapes:
+        rect = (x + int(x1), y + int(y1), x + int(x2), y + int(y2))
+        found.append((layer, tuple(round(value / dbu - die[index % 2], 3) for index, value in enumerate(rect))))
+    return sorted(found)
 
 
 # size, pin shapes and obstructions of the abstract
@@ -136,7 +168,7 @@ def main():
         verdict("FAIL, usage: abstract_check.py ABSTRACT_LEF LAYOUT_DEF TECH_LEF", 2)
     lef_path, def_path, tech_path = sys.argv[1:]
     wire_width, runs, rows = read_metal5(tech_path)
-    die, row_origin = read_layout(def_path)
+    die, row_origin, layout_clocks = read_layout(def_path)
     size, shapes = read_abstract(lef_path)
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
@@ -177,6 +209,23 @@ def main():
     # the chip's layers
     on_chip_layers = [f"{owner} {layer} {rect}" for owner, layer, rect in shapes if layer in CHIP_LAYERS]
 
+    # clock ports
+    # The nets from clk and apb_clk to the tree roots are upper clock nets,
+    # so each port is a Metal4 pin alone, with the layout's own shapes.
+    clock_faults = []
+    for name in CLOCK_PORTS:
+        pin = sorted((layer, tuple(round(value, 3) for value in rect))
+                     for owner, layer, rect in shapes if owner == f"pin {name}")
+        elsewhere = [f"{layer} {rect}" for layer, rect in pin if layer != CLOCK_LAYER]
+        if not pin:
+            clock_faults.append(f"pin {name}: not in the abstract")
+        elif elsewhere:
+            clock_faults.append(f"pin {name}: {', '.join(elsewhere)}, not on {CLOCK_LAYER}")
+        elif name not in layout_clocks:
+            clock_faults.append(f"pin {name}: not in the layout")
+        elif pin != layout_clocks[name]:
+            clock_faults.append(f"pin {name}: {pin} differs from the layout's {layout_clocks[name]}")
+
     # Every layer of the block stays closed outside its clearances. The
     # allowance takes the keep-out one row wider all round, since the layout
     # widens it to its grid, and the strips at the table's widest spacing.
@@ -200,7 +249,8 @@ def main():
             ("shapes too close to a reserved Metal5 track", reserved),
             (f"shapes in the keep-out ({keepout[0]:.3f} {keepout[1]:.3f}) ({keepout[2]:.3f} {keepout[3]:.3f})", in_keepout),
             ("shapes on " + " and ".join(CHIP_LAYERS), on_chip_layers),
-            ("block layers left open", uncovered)]:
+            ("block layers left open", uncovered),
+            (f"clock pins not on {CLOCK_LAYER} alone or not as laid out", clock_faults)]:
         counts.append(len(offenders))
         print(f"{title}: {len(offenders)}")
         for line in offenders[:SHOWN]:
@@ -208,7 +258,7 @@ def main():
         if len(offenders) > SHOWN:
             print(f"  and {len(offenders) - SHOWN} more")
     summary = (f"reserved-track shapes {counts[0]}, keep-out shapes {counts[1]}, chip-layer shapes {counts[2]}, "
-               f"open layers {counts[3]} ({len(shapes)} shapes; closed {', '.join(coverage)})")
+               f"open layers {counts[3]}, clock pins {counts[4]} ({len(shapes)} shapes; closed {', '.join(coverage)})")
     if sum(counts):
         verdict(f"FAIL, {summary}", 1)
     verdict(f"PASS, {summary}", 0)

@@ -96,8 +96,10 @@ expect utilization_missing fail "utilization" \
   env UTIL_DEF=$cases/absent.def UTIL_STAGE=floorplan "${tcl[@]}" scripts/utilization.tcl
 
 # abstract
+# The clock case is the good abstract with clk on Metal2 and nothing else
+# wrong.
 tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-for kind in bad open good; do
+for kind in bad open clock good; do
   want=$([ $kind = good ] && echo pass || echo fail)
   expect abstract_$kind $want "abstract check" \
     python3 scripts/abstract_check.py $cases/abstract_$kind.lef $cases/abstract_layout.def "$tech_lef"

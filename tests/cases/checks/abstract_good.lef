@@ -9,6 +9,14 @@ MACRO vp8_inter
   FOREIGN vp8_inter 0 0 ;
   CLASS BLOCK ;
   SIZE 2899.68 BY 2237.76 ;
+  PIN apb_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2093.18 0 2093.38 0.72 ;
+    END
+  END apb_clk
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -29,7 +37,7 @@ MACRO vp8_inter
     ANTENNAMAXSIDEAREACAR 63.658327 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.099532 LAYER TopVia1 ;
     PORT
-      LAYER Metal2 ;
+      LAYER Metal4 ;
         RECT  1847.42 0 1847.62 0.72 ;
     END
   END clk
