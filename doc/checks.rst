@@ -41,7 +41,8 @@ after sign-off. Each input is a make variable, so a check can be pointed at anot
    * - ``abstract-check``
      - ``scripts/abstract_check.py``
      - ``ABSTRACT_LEF``, ``build/vp8_inter/handoff/vp8_inter.lef``, with ``ABSTRACT_DEF`` and the technology LEF
-     - no obstruction or pin over a reserved Metal5 strip (with its spacing) or the keep-out, none on TopMetal2
+     - no obstruction or pin over a reserved Metal5 strip (with its spacing) or the keep-out, none on TopMetal2, and
+       ``clk`` and ``apb_clk`` on Metal4 alone with the layout DEF's shapes
 
 The DEF files are read in OpenROAD with the flow platform's technology, cell and SRAM LEF, which the layout is made
 with. The two simulations run in the simulator named in ``tools/README.rst`` through ``tools/scan_flush.sh`` and
@@ -218,3 +219,38 @@ good input that it must pass, and a missing file that it must fail. The inputs a
    * - Utilization
      - ``utilization_bad.def``
      - a square die at 10%
+   * - Abstract check
+     - ``abstract_bad.lef``
+     - every layer closed over the whole die, TopMetal2 included
+   * - Abstract check
+     - ``abstract_open.lef``
+     - no obstruction
+   * - Abstract check
+     - ``abstract_clock.lef``
+     - ``clk`` on Metal2, the good abstract otherwise
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds the floorplan and placed DEF to the floorplan and scan targets listed in the
+layout chapter (Checks), and ``make check`` runs it after placement. It needs a whole layout, so it has no case in the
+self-test. Its rule that ``clk`` and ``apb_clk`` have Metal4 shapes alone was seen to fail on a copy of the floorplan
+DEF from ``make floorplan`` at commit ee34c7b, with the layer of the ``clk`` pin set back to Metal2 (one line changed):
+
+.. code-block:: sh
+
+   sed '/^    - clk + NET clk /,/;$/ s/LAYER Metal4/LAYER Metal2/' build/vp8_inter/floorplan.def \
+     > build/vp8_inter/floorplan_clk_metal2.def
+   CHECK_DEF=build/vp8_inter/floorplan_clk_metal2.def CHECK_STAGE=floorplan \
+     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+The check exits with status 1, and its own lines are these:
+
+.. code-block:: text
+
+   FAIL clock pin clk on {Metal2}, not Metal4 alone
+   utilization 54.9% (84653 cells, 1616004 um2 of cells, 1853083 um2 of macros)
+   check_floorplan: 1 failures
+
+The layout tool that ``make check`` uses prints the same lines. The unchanged floorplan DEF passes, and the floorplan
+that the flow gave before the clock pins were moved to Metal4 fails on both clock pins and on nothing else.

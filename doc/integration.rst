@@ -77,7 +77,7 @@ Requirements on the chip
        ``test_mode`` is 1 and ``scan_en`` is 1.
    * - Clocks
      - The chip's clock trees allow for the block's insertion delay in `Clocks at the block's pins`_. ``clk`` and
-       ``apb_clk`` are asynchronous to each other.
+       ``apb_clk`` are asynchronous to each other. The chip's clock wires reach both pins on Metal4 (see `Pins`_).
    * - Supply feed
      - The block's supply pins are its TopMetal1 straps, 5 um wide and running the full height of the die except over
        the keep-out. Each net has a strap every 50.4 um, and VDD and VSS alternate 25.2 um apart. The chip's TopMetal2
@@ -122,10 +122,23 @@ the final layout.
      - north, Metal2
      - x 2260.22 to 2432.26 um
      - 4.3 ns, 50 fF load
-   * - APB3 ``apb_*``, ``test_mode``, ``scan_*``, clocks and resets
+   * - APB3 ``apb_*`` except ``apb_clk``, ``test_mode``, ``scan_*``, ``rst_n``
      - south, Metal2
      - x 1600.70 to 2154.82 um
      - 8 ns
+   * - Clocks ``clk`` and ``apb_clk``
+     - south, Metal4
+     - ``clk`` x 1847.42 to 1847.62 um, ``apb_clk`` x 2093.18 to 2093.38 um
+     -
+
+The clock pins stand on Metal4, the lower layer of the clock trunk. The nets from them to the tree roots are upper
+clock nets under the yield rules, and so they run on Metal4 and Metal5 from the die edge. Each clock pin keeps the
+place that pin placement chose for it among the south pins, lies on a Metal4 track (0.48 um pitch) and is fixed. The
+nearest other pins are Metal2 pins 0.76 um away (``scan_en`` beside ``clk``, ``apb_pwdata[10]`` beside ``apb_clk``).
+No other pin and no grid shape is on Metal4 near them, and the nearest grid shape on any layer is a TopMetal1 strap
+4 um from ``apb_clk``. The clock pins' spans are read from the floorplan DEF that ``make floorplan`` gives at present,
+because no layout has been routed with them yet. That floorplan gives every other pin the same span as run 04's final
+layout.
 
 The floorplan allows the AXI pins the north edge from x 2259.68 um to the east corner, and pin placement packs them
 into its western 172 um. Every port is budgeted from the mean clock arrival at the block's registers, with an
@@ -162,8 +175,9 @@ The abstract writer closes each used layer over the whole die and has no option 
 ``flow/abstract_lef.py`` cuts its obstruction around them. ``make abstract-check`` runs
 ``scripts/abstract_check.py`` on the result, which fails on any obstruction or pin shape that comes closer to a
 reserved track than the spacing table allows for its width and run, on any shape over the exact keep-out square on
-any layer, on any shape on TopVia2 or TopMetal2, and on a block layer left open outside its clearances. It runs in CI
-after the flow and in ``make signoff``.
+any layer, on any shape on TopVia2 or TopMetal2, and on a block layer left open outside its clearances. It also fails
+when ``clk`` or ``apb_clk`` is missing, has a shape on another layer than Metal4, or differs from the pin in the layout
+DEF. It runs in CI after the flow and in ``make signoff``.
 
 .. list-table:: Abstract check on run 04's layout
    :header-rows: 1
@@ -183,6 +197,12 @@ after the flow and in ``make signoff``.
      - 0
      - 0
      - Metal5 59.0% of the die, the other block layers 98.6%
+
+Run 04's clock pins are on Metal2, so its abstract fails the clock-pin rule, which came later. The rule was run on
+abstracts that ``flow/views.tcl`` and ``flow/abstract_lef.py`` wrote from floorplan databases in place of a routed
+layout. ``flow/abstract_lef.py`` copies the Metal4 pin shapes unchanged, as it copies every pin that lies outside the
+clearances. With the clock pins on Metal4 the check passed with every count at zero. With the floorplan that the flow
+gave before the clock pins were moved, it failed on both clock pins and on nothing else.
 
 The abstract was read back by OpenROAD's ``read_lef`` (498 pins, 694 obstruction rectangles). In a scratch top-level
 layout, not kept in the project, the block was placed on the top's Metal5 track grid and three nets were routed from

@@ -108,7 +108,9 @@ Pins
      - south
      - x 1600 to 2155 um, under the control region
 
-Pins use Metal2 on the north and south edges and Metal3 on the east edge.
+Pins use Metal2 on the north and south edges and Metal3 on the east edge. The clock ports ``clk`` and ``apb_clk`` are
+then moved up to Metal4 at the place that pin placement found for them, with the same 0.2 x 0.72 um shape, and fixed.
+The nets from them to the tree roots are upper clock nets, so they start on the trunk layers at the die edge.
 
 Power grid
 ----------
@@ -498,6 +500,7 @@ Checks
 - a number of SRAMs other than 15, an SRAM that is not fixed, stands in another orientation than R0 or MX, leaves the
   die, overlaps another, or has a macro or the die edge within 55 um in front of its pin edge;
 - a pin on the wrong edge or stretch, or on a layer other than Metal2 to Metal4;
+- ``clk`` or ``apb_clk`` without a pin shape, or with a shape on another layer than Metal4;
 - a reserved Metal5 strip without a blockage across the die, or a grid shape or via pad on Metal5 that overlaps a
   reserved strip (from half a pitch below track 3 to half a pitch above track 5);
 - a grid shape on TopMetal2 or a signal wire above Metal5;

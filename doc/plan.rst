@@ -137,17 +137,18 @@ asynchronously and released through ``reset_sync``; ``test_mode`` bypasses the s
 gives what each reset alone does and its minimum length.
 
 The core tree starts at the ``clk`` pin on the south edge. Its trunk above the leaf buffers runs on Metal4 and Metal5
-only, at double spacing. The SRAM clocks arrive earlier than their capture flops' clocks, because the 512x64 read takes
-6.4 to 6.7 ns at the slow corner. With 5% derate the read arrives 7.04 ns after the SRAM's clock edge, and the period
-less setup uncertainty and flop setup leaves 7.48 ns, so without an offset 0.44 ns remains for the wire to the flop. An
+only, at double spacing. The nets from ``clk`` and ``apb_clk`` to their tree roots are part of the trunk, so both clock
+pins are on Metal4. The SRAM clocks arrive earlier than their capture flops' clocks, because the 512x64 read takes 6.4
+to 6.7 ns at the slow corner. With 5% derate the read arrives 7.04 ns after the SRAM's clock edge, and the period less
+setup uncertainty and flop setup leaves 7.48 ns, so without an offset 0.44 ns remains for the wire to the flop. An
 offset of about 0.8 ns brings that to 1.2 ns. The same offset covers most of the SRAM input hold (about 1.1 ns slow,
 0.4 ns fast, up to 1.38 and 0.64 ns at the largest slews), and delay cells cover the rest. The feeds that the tree
 offers near each SRAM gave 0.44 to 0.94 ns at the slow corner in the release run, and there the read paths still kept
 0.94 ns of setup slack and the paths into the SRAM pins 0.53 ns of setup and 0.12 ns of hold slack at worst over the
 three corners. The offset is therefore specified as at least 0.4 ns at the slow corner, aimed at 0.8 ns, with positive
-setup and hold slack into and out of every SRAM pin in both modes at every corner. Each SRAM clock pin has its
-own leaf buffer beside it, fed from an earlier branch, so the Metal2 stub into the pin lies on a leaf net. Clock gates
-with a test enable (``sg13g2_slgcp_1``, test pin on ``scan_en``) gate each lane and each unit's pipeline groups.
+setup and hold slack into and out of every SRAM pin in both modes at every corner. Each SRAM clock pin has its own leaf
+buffer beside it, fed from an earlier branch, so the Metal2 stub into the pin lies on a leaf net. Clock gates with a
+test enable (``sg13g2_slgcp_1``, test pin on ``scan_en``) gate each lane and each unit's pipeline groups.
 
 Port budgets
 ------------
