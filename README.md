@@ -34,7 +34,8 @@ rule report. The miss stands in `signoff/pending`.
 | Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 06 |
 | Hand-off abstract | reserved strips and keep-out open | passed | own check, run 06 |
 | Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs in both simulators; 99.5% and 98.8%; 30 of 30 and 20 of 20; 24 of 24 | sign-off, run 06 |
-| Equivalence of the final netlist | proved | proved by sign-off and by the flow's check | sign-off run 06, CI |
+| Equivalence of the final netlist, sign-off | proved | proved equal to the synthesized netlist. Against the RTL, 48,729 of 49,947 compare points proved and the other 1,218 (the lanes' product registers) matched only over random runs of 20,000 cycles | sign-off equiv and rtl checks, run 06 |
+| Equivalence to the RTL, full proof | proved | not run on run 06's netlists. Proved for the synthesized netlist of the same sources and for the routed and final databases of a trial layout of the release 1.1 flow (branch `clockroute`) | own check `make equivalence` ([tools/README.rst](tools/README.rst), Equivalence) |
 | Power on the workload | no limit | 106.1 mW | sign-off, run 06 |
 
 Closed: the full-size RTL, bench, model and constraints of both modes, the flow to GDS with its ECO stage and hand-off
