@@ -33,6 +33,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source flow/sram_clocks.tcl
+source flow/clock_padding.tcl
 
 # timing with the tree
 set ::clock_tree_built 1

@@ -5,9 +5,17 @@ source flow/geometry.tcl
 load_design route
 set_dont_use $dont_use_cells
 source flow/padding.tcl
+source flow/clock_padding.tcl
 read_spef $build/route.spef
 set block [ord::get_db_block]
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+
+# rerouted nets keep the route stage's vias in pins, and trunk nets its layers
+set via_in_pin {-via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3}
+set trunk_nets [lmap net [trunk_nets] { $net getName }]
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 
 # what the routed layout misses
 report_timing_summary
@@ -70,11 +78,70 @@ if {!$router_violations && ($setup_misses || $hold_misses || $slew_misses || $ca
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/eco_drc.rpt -droute_time_limit 2400 -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -droute_time_limit 2400 -verbose 1 {*}$via_in_pin
   check_antennas
 }
 
 source flow/reserved_eco.tcl
+source flow/clock_layer_eco.tcl
+
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# trunk nets routed again
+# Both kinds of window are set in the same round, since a net routed away
+# from one can run into the other. Windows on Metal5 grow with each round,
+# so a net that only moved along the strip is pushed further. Windows on the
+# lower layers keep their size, as they lie over cells whose pins need them.
+set trunk_rounds 6
+for {set round 1} {$round <= $trunk_rounds} {incr round} {
+  set window_scale $round
+  set reserved [reserved_offenders]
+  set jogs [jog_offenders]
+  puts "trunk eco: round $round, [llength $reserved] shapes within double spacing of a reserved strip, [llength $jogs] jogs on Metal2 and Metal3"
+  if {![llength $reserved] && ![llength $jogs]} break
+
+  set windows {}
+  set nets [dict create]
+  foreach offender $reserved {
+    dict set nets [[lindex $offender 0] getName] [lindex $offender 0]
+    lappend windows [reserved_window $offender]
+  }
+  foreach offender $jogs {
+    dict set nets [[lindex $offender 0] getName] [lindex $offender 0]
+    set window [jog_window [lindex $offender 1]]
+    if {$window ne ""} {
+      lappend windows $window
+    }
+  }
+  puts "trunk eco: [dict size $nets] nets routed again inside [llength $windows] windows"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/trunk_eco_drc.rpt -droute_time_limit 900 -verbose 1 {*}$via_in_pin
+  foreach window $windows {
+    odb::dbObstruction_destroy $window
+  }
+
+  # Violations against a window are gone with it, and the rest get one more
+  # route. A round that still leaves the route unclean ends the stage.
+  if {[router_violations $build/trunk_eco_drc.rpt]} {
+    detailed_route -output_drc $build/trunk_eco_drc.rpt -droute_time_limit 900 -verbose 1 {*}$via_in_pin
+  }
+  set left [router_violations $build/trunk_eco_drc.rpt]
+  if {$left} {
+    error "trunk eco: round $round left $left router violations, see $build/trunk_eco_drc.rpt"
+  }
+}
+set reserved_misses [llength [reserved_offenders]]
+set jog_misses [llength [jog_offenders]]
+puts "trunk eco: left $reserved_misses shapes within double spacing of a reserved strip, $jog_misses jogs on Metal2 and Metal3"
 
 # clock nets over Liberty's fanout limit
 # Repair does not buffer clock nets, so a clock net over 8 loads here comes

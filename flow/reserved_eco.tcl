@@ -7,7 +7,6 @@
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set pitch [ord::microns_to_dbu $track_pitch]
 set window_margin [ord::microns_to_dbu 5.0]
-set eco_rounds 3
 
 set strips {}
 foreach obstruction [$block getObstructions] {
@@ -86,38 +85,13 @@ proc reserved_offenders {} {
   return $offenders
 }
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set offenders [reserved_offenders]
-  puts "reserved eco: round $round, [llength $offenders] trunk shapes within double spacing of a reserved strip"
-  if {![llength $offenders]} break
-
-  set windows {}
-  set nets [dict create]
-  foreach offender $offenders {
-    lassign $offender net rect strip
-    lassign $rect x1 y1 x2 y2
-    lassign $strip sy1 sy2
-    dict set nets [$net getName] $net
-    lappend windows [odb::dbObstruction_create $block $metal5 [expr {$x1 - $window_margin}] [expr {$sy1 - $pitch}] \
-      [expr {$x2 + $window_margin}] [expr {$sy2 + $pitch}]]
-  }
-  global_route -start_incremental
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $build/reserved_eco_drc.rpt -droute_time_limit 900 -verbose 1
-  foreach window $windows {
-    odb::dbObstruction_destroy $window
-  }
-
-  # a round that leaves the route unclean ends the stage
-  set report [open $build/reserved_eco_drc.rpt]
-  set left [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  if {$left} {
-    error "reserved eco: round $round left $left router violations, see $build/reserved_eco_drc.rpt"
-  }
+# a window on Metal5 that widens the strip by one track on both sides
+proc reserved_window {offender} {
+  global block metal5 pitch window_margin window_scale
+  lassign $offender net rect strip
+  lassign $rect x1 y1 x2 y2
+  lassign $strip sy1 sy2
+  set margin [expr {$window_margin * $window_scale}]
+  odb::dbObstruction_create $block $metal5 [expr {$x1 - $margin}] [expr {$sy1 - $pitch}] \
+    [expr {$x2 + $margin}] [expr {$sy2 + $pitch}]
 }
-set reserved_misses [llength [reserved_offenders]]
-puts "reserved eco: $reserved_misses trunk shapes left within double spacing of a reserved strip"

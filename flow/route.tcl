@@ -5,6 +5,7 @@ source flow/geometry.tcl
 load_design cts
 set_dont_use $dont_use_cells
 source flow/padding.tcl
+source flow/clock_padding.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
@@ -65,8 +66,11 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# A route that has not closed after 45 minutes is stopped and reported.
-detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 2700 -verbose 1
+# Vias from Metal1 to Metal3 stand inside their pins, so that a clock pin is
+# reached by its via stack alone, never by a Metal1 jog to a via beside the
+# cell. A route that has not closed after 45 minutes is stopped and reported.
+set via_in_pin {-via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3}
+detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 2700 -verbose 1 {*}$via_in_pin
 check_antennas
 
 # The database is saved before extraction, which drops the router's patches.
