@@ -194,8 +194,9 @@ sign-off with all 29 checks that apply, and the bench runs named above are among
      - fixed, with the offset restated
      - sign-off electrical and slack; ``make sram-timing``
 
-The rule report's clock-shape count (1,015 shapes of upper clock nets on Metal1 to Metal3 outside pin access) is the
-one miss that remains, and it is listed in ``signoff/pending``. No finding of this review rests on it.
+The rule report's clock-shape count is the one rule miss that remains: 20 shapes of one upper clock net on Metal2 and
+Metal3 in run 07 (1,015 in run 06 under the reading of that time, 97 under the restated one). It is listed in
+``signoff/pending`` with run 07's setup miss of 0.111 ns at the slow corner. No finding of this review rests on either.
 
 The reviewers found sound: the outline arithmetic (6.73 mm2), the macros' fit in their regions, the keep-out position,
 pins per edge, the bank mapping across tile edges, the six-tile bound for a window, the 523-cycle budget, the SRAM read

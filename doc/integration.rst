@@ -353,19 +353,19 @@ and ``make clock-insertion`` keeps these lines in ``build/vp8_inter/views/clock_
      - The arrivals in each unit, latest first, where the group spans more than one unit. A unit is the first two
        levels of hierarchy above the register, with generate indices folded to ``[*]``.
 
-The excerpt below comes from the slow corner of a trial layout of the release 1.1 flow (branch ``clockroute``), not
-from the release layout. There the leaf buffer below the window assembler's read gate (``u_win_asm.u_read_gate``)
-adds 0.609 ns to reach its four sinks, and so sets the skew of the ``clk`` flops.
+The excerpt below comes from the slow corner of run 07's layout. There the leaf buffer below the window assembler's
+read gate (``u_win_asm.u_read_gate``) stands on the far side of a window-buffer SRAM from its feed and adds 0.613 ns
+to reach its four sinks, and so sets the skew of the ``clk`` flops.
 
 ::
 
-    clock slow clk flops 14745: min 1.800 mean 1.960 max 2.388 skew 0.588 ns
-    clock slow clk flops earliest 1.800 u_pred_skid.skid_data[11]$_DFFE_PP0P_/CLK from clkbuf_leaf_301_clk
-    clock slow clk flops latest 2.388 u_win_asm.mux_right[3]$_DFF_P_/CLK from clkbuf_leaf_7__001222_
-    clock slow clk flops path to latest: clk 0.000 (1) > clkbuf_0_clk 0.105 (1) > clkbuf_1_0__f_clk 0.378 (3) > clkbuf_2_0__f_clk 0.593 (3) > clkbuf_leaf_1_clk 0.851 (3) > clkbuf_4_0__f_clk 1.069 (4) > clkbuf_leaf_11_clk 1.238 (1) > u_win_asm.u_read_gate.u_cell 1.439 (1) > clkbuf_0__001222_ 1.619 (2) > clkbuf_2_1__f__001222_ 1.778 (7) > clkbuf_leaf_7__001222_ 2.387 (4)
-    clock slow clk flops latest driver clkbuf_leaf_7__001222_ 4 sinks 2.388 to 2.388, 4 of them u_win_asm.mux_right
-    clock slow clk flops latest driver clkbuf_leaf_5__001228_ 8 sinks 2.269 to 2.270, 8 of them u_win_asm.bank_data
-    clock slow clk flops unit u_win_asm 1177: min 1.897 mean 2.108 max 2.388
+    clock slow clk flops 14745: min 1.799 mean 1.962 max 2.392 skew 0.594 ns
+    clock slow clk flops earliest 1.799 u_pred_skid.skid_data[11]$_DFFE_PP0P_/CLK from clkbuf_leaf_301_clk
+    clock slow clk flops latest 2.392 u_win_asm.mux_right[3]$_DFF_P_/CLK from clkbuf_leaf_7__001222_
+    clock slow clk flops path to latest: clk 0.000 (1) > clkbuf_0_clk 0.105 (1) > clkbuf_1_0__f_clk 0.378 (3) > clkbuf_2_0__f_clk 0.593 (3) > clkbuf_leaf_1_clk 0.851 (3) > clkbuf_4_0__f_clk 1.069 (4) > clkbuf_leaf_11_clk 1.238 (1) > u_win_asm.u_read_gate.u_cell 1.439 (1) > clkbuf_0__001222_ 1.620 (2) > clkbuf_2_1__f__001222_ 1.779 (7) > clkbuf_leaf_7__001222_ 2.392 (4)
+    clock slow clk flops latest driver clkbuf_leaf_7__001222_ 4 sinks 2.392 to 2.392, 4 of them u_win_asm.mux_right
+    clock slow clk flops latest driver clkbuf_leaf_5__001228_ 8 sinks 2.267 to 2.268, 8 of them u_win_asm.bank_data
+    clock slow clk flops unit u_win_asm 1177: min 1.900 mean 2.121 max 2.392
     clock slow clk flops unit u_pred_path.u_desc_fifo 882: min 1.919 mean 2.030 max 2.259
 
 What was run
@@ -397,6 +397,7 @@ name in it matched. Only the two reset ports have no input delay, as in the comm
 
 The timing models were loaded by OpenSTA but not used in a chip-level timing run.
 
-On the trial layout of the release 1.1 flow, each corner's SPEF and timing model were written and ``make
-clock-insertion`` ran at all three corners, 79 lines a corner. The release layout's table was made when the report
-held the summary lines alone, and those lines have kept their format.
+Run 07's ``make signoff`` wrote each corner's SPEF and timing model and ran ``make clock-insertion`` at all three
+corners. The table above is release 1.0's, made when the report held the summary lines alone, and those lines have
+kept their format.
+

@@ -212,6 +212,10 @@ covers the SRAM input hold (about 1.1 ns at the slow corner and 0.4 ns at the fa
 largest slews) less the launching flop's clock to output, and hold repair inserts delay cells for the rest. The
 offset shrinks at the fast corner with the tree's own delay, which is why hold is repaired with both corners loaded.
 
+Every buffer, inverter and clock gate on a trunk net then gets two free sites on each side
+(``flow/clock_padding.tcl``), kept through routing and the ECO stage. A trunk net's via onto Metal4 needs the tracks
+beside it free for the trunk rule's double spacing, and a packed row of clock gates and buffers leaves none there.
+
 After the SRAM leaves the functional SDC is read again with ``clock_tree_built`` set, so that clocks are propagated
 and the port budgets follow the tree. Setup is then repaired at the slow corner and hold at both, with a hold margin
 of 0.1 ns.
@@ -331,7 +335,8 @@ After global routing, slew, capacitance, setup and hold are repaired on the glob
 Slew and capacitance keep 20% of each limit in hand, because sign-off extracts the slow corner with 12% more
 capacitance than the flow's rules give. Antenna violations are mended with ``sg13g2_antennanp`` diodes at a ratio
 margin of 30%. The rows are then filled with ``sg13g2_fill_*`` cells alone, since decap cells break rule M1.b, and the
-detailed router runs for at most 45 minutes. The database and DEF are written before parasitics are extracted, because
+detailed router runs for at most 45 minutes. Vias from Metal1 to Metal3 are held inside their pins, so that a clock
+pin is reached by its via stack and not by a Metal1 jog to a via beside the cell. The database and DEF are written before parasitics are extracted, because
 extraction drops the router's patches. The stage then extracts with the platform's rules, writes ``route.spef``, reads
 it back for the timer and reports timing at both corners.
 
@@ -350,8 +355,22 @@ wire can land on the track next to a reserved strip, 0.22 um from the wire assum
 stage then finds every Metal5 shape of a trunk net within double spacing of a reserved strip, widens that strip by one
 track on both sides over the shape and 5 um beyond it, destroys the net's wires and routes it again inside an
 incremental global route. Signal wires on the two tracks inside the window move with it. The windows are removed after
-each round, and up to three rounds run; a round that leaves a router violation stops the stage. Widening every strip
-for every net from the floorplan on was weighed at global route and rejected:
+each round.
+
+The per-net layer hold on the trunk nets is a preference of the router, which still takes a Metal2 or Metal3 jog where
+Metal4 or Metal5 is full: beside the keep-out, where the reserved strips leave Metal5 few tracks, and at pins whose
+Metal4 track is taken. The stage therefore also finds every Metal2 or Metal3 segment of a trunk net that is longer
+than 0.4 um and does not lie inside a cell that the net connects. Each such jog is blocked on its layer in a window
+1 um wider than the jog on every side, cut back to 0.5 um short of a connected cell at either end so that the via
+stack on the pin keeps its place, and its net is routed again. Both kinds of window are set in the same round,
+because a net moved away from one can run into the other. Up to six rounds run, and the Metal5 windows grow by 5 um
+with each round, so that a net that only moved along the strip is pushed further. The lower windows keep their size,
+because they lie over cells whose pins need those layers. A round that leaves router violations is routed once more
+without its windows, and a violation left after that stops the stage. In run 07 the rounds took the route's 38 shapes
+below Metal4 down to 20, all on one net, but the growing Metal5 windows moved that net (``clknet_3_1__f_clk``) into
+the street between the bank columns, and the detour made sign-off's setup miss of 0.111 ns. The flow's own timing
+after the stage did not show it (+0.315 ns). Widening every reserved strip for every net from the
+floorplan on was weighed at global route and rejected:
 
 .. list-table:: Global route of the same clock tree database
    :header-rows: 1

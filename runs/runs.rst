@@ -197,3 +197,30 @@ global router marked as over capacity. DRC counts the detailed router's violatio
      - 2,443
      - 0
      - 3,658,308
+   * - 07a
+     - clock ports on Metal4, clock tree cells padded, vias held in pins (``07_release.rst``)
+     - ECO; sign-off slack alone, PASS
+     - 0.089
+     - 0
+     - 0.040
+     -
+     - 0
+     -
+   * - 07c to 07h
+     - trunk jogs routed again inside windows, six variants (``07_release.rst``)
+     - ECO, three stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 07
+     - release 1.1 candidate from a fresh clone of 8707300, flow of 07e (``07_release.rst``)
+     - sign-off, FAIL (slack)
+     - -0.111
+     - -0.217
+     - 0.040
+     -
+     - 0
+     - 3,669,254

@@ -8,43 +8,57 @@ sg13g2_stdcell library and fifteen single-port SRAMs, for 128 MHz at the slow co
 
 ![layout](doc/layout.png)
 
-The release layout: macros, the keep-out in red and the standard cells coloured by unit (legend in
+The layout of run 07 (commit 8707300): macros, the keep-out in red and the standard cells coloured by unit (legend in
 [doc/layout.rst](doc/layout.rst), Pictures).
 
-## Release 1.0
+## Release 1.1 candidate (run 07)
 
-Release 1.0 is commit ef1c436 (RTL frozen at 8fd6c70). Its figures come from run 06 ([runs/06_release.rst](runs/06_release.rst)):
-a fresh clone with an empty `build/` taken by `make signoff` from synthesis to a routed, filled GDS, the hand-off views,
-one whole sign-off run and the project's own scripts. Sign-off ended in **SIGNOFF PASS** (29 checks passed, five not
-applicable), and the release bars passed with 30. The project's rule report still fails on one of its four counts,
-so the design is **not signed off** against the delivery's acceptance, which asks for a passing sign-off with a clean
-rule report. The miss stands in `signoff/pending`.
+The figures below come from run 07 ([runs/07_release.rst](runs/07_release.rst)): a fresh clone of commit 8707300
+with an empty `build/`, taken by `make signoff` from synthesis to a routed, filled GDS, the hand-off views, one whole
+sign-off run and the project's own scripts. The RTL (frozen at 8fd6c70), the constraints and the outline are those of
+release 1.0. Sign-off ended in **SIGNOFF FAIL**: 27 checks passed, and the slack check failed on setup at the slow
+corner by 0.111 ns at 4 endpoints. The release bars were not run, so **release 1.1 is not cut**, and release 1.0
+(commit ef1c436, run 06, SIGNOFF PASS and release bars passed) stays the released design.
+
+After release 1.0 the rule report's reading of a clock segment was restated ([doc/checks.rst](doc/checks.rst), Rule
+report). The old reading counted every via landing that passed a cell's outline, which depends only on how near the
+cell edge a pin lies. The restated one takes the via stack on one pin as pin access, within the reach that each
+layer's minimum area needs, and still counts every wire on Metal1 to Metal3 beyond it. Release 1.0's layout has 1,015
+clock shapes under the old reading and 97 under the restated one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup +0.257 ns, hold +0.089 ns | sign-off, run 06 |
-| Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | sign-off bench (test=workload and test=throughput), run 06 |
-| Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12; 104,436 placed | sign-off size and placement, run 06 |
-| Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off goals, run 06 |
-| Utilization at the floorplan | 55% | 54.88% | own check, run 06 |
-| Static IR drop, current density | at most 3% per rail, LEF DC limits | 0.14%; worst segment 16.4% of its limit | sign-off and own check, run 06 |
-| Router and antenna violations, DRC, LVS | none | none; the extra rule decks also clean (run once) | sign-off, run 06 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | none over | sign-off, run 06 |
-| Rule report | four counts of zero | clock shapes on Metal1 to Metal3 1,015; unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 06 (open) |
-| Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 06 |
-| Hand-off abstract | reserved strips and keep-out open | passed | own check, run 06 |
-| Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs in both simulators; 99.5% and 98.8%; 30 of 30 and 20 of 20; 24 of 24 | sign-off, run 06 |
-| Equivalence of the final netlist, sign-off | proved | proved equal to the synthesized netlist. Against the RTL, 48,729 of 49,947 compare points proved and the other 1,218 (the lanes' product registers) matched only over random runs of 20,000 cycles | sign-off equiv and rtl checks, run 06 |
-| Equivalence to the RTL, full proof | proved | not run on run 06's netlists. Proved for the synthesized netlist of the same sources and for the routed and final databases of a trial layout of the release 1.1 flow (branch `clockroute`) | own check `make equivalence` ([tools/README.rst](tools/README.rst), Equivalence) |
-| Power on the workload | no limit | 106.1 mW | sign-off, run 06 |
+| Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup **-0.111 ns** (4 endpoints, functional mode, slow corner), hold +0.040 ns | sign-off, run 07 (open) |
+| Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | sign-off bench (test=workload and test=throughput), run 07 |
+| Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12; 105,667 placed | sign-off size and placement, run 07 |
+| Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off goals, run 07 |
+| Utilization at the floorplan | 55% | 54.88% | own check, run 07 |
+| Static IR drop, current density | at most 3% per rail, LEF DC limits | 0.14%; worst segment 15.7% of its limit | sign-off and own check, run 07 |
+| Router and antenna violations, DRC, LVS | none | none | sign-off, run 07 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | none over | sign-off, run 07 |
+| Rule report | four counts of zero | clock shapes on Metal1 to Metal3 **20** (restated reading); unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 07 (open) |
+| Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 07 |
+| Hand-off abstract | reserved strips and keep-out open, clock pins on Metal4 | passed | own check, run 07 |
+| Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.5% and 98.8%; 100% of both; 24 of 24 | sign-off, run 07 |
+| Equivalence of the final netlist, sign-off | proved | proved equal to the synthesized netlist. Against the RTL, 48,732 of 49,947 compare points proved and the other 1,215 (the lanes' product registers) matched only over 20,000 random cycles | sign-off equiv and rtl checks, run 07 |
+| Equivalence to the RTL, full proof | proved | proved for the synthesized netlist and for run 07's routed and final databases | own check `make equivalence` ([tools/README.rst](tools/README.rst), Equivalence), on run 07's databases |
+| Power on the workload | no limit | 106.5 mW | sign-off, run 07 |
 
-Closed: the full-size RTL, bench, model and constraints of both modes, the flow to GDS with its ECO stage and hand-off
-views, timing, drop, DRC, LVS, the clock fanout, the reserved-track spacing, the SRAM clock offset (restated in the
-plan) and every finding of the design review.
+Closed: the restated clock-segment reading with its two new failing self-test cases, the clock ports on Metal4 (with
+the floorplan and abstract checks that hold them there), the full-size RTL, bench, model and constraints of both
+modes, the flow to GDS with its ECO stage and hand-off views, drop, DRC, LVS, the clock fanout, the reserved-track
+spacing, the SRAM clock offset (restated in the plan) and every finding of the design review.
 
-Open: the rule report's clock-shape count. The shapes are via landings and the router's Metal3 patches that pass the
-outline of a clock gate or buffer by less than 0.3 um where the pin lies near the cell's edge; three trials cut the
-count to 380 at best but lost timing margin or the route ([runs/05_closure_trials.rst](runs/05_closure_trials.rst)).
+Open, both in `signoff/pending`:
+
+- Setup at the slow corner, -0.111 ns. The failing paths start below a clock gate whose feed net,
+  `clknet_3_1__f_clk`, the ECO's trunk rounds moved through the street between the bank columns. The layout of the
+  same flow without those rounds (trial 07a) passed sign-off's parasitics and slack checks with +0.089 ns, but has 41
+  clock shapes and has not had a whole sign-off run.
+- The rule report's clock shapes, 20 on that one net, in the street between the bank columns. Padding the clock tree
+  cells, holding vias inside their pins and routing trunk jogs again inside windows took release 1.0's 97 down to 20;
+  the trials that went further traded the jogs against shapes beside the reserved strips
+  ([runs/07_release.rst](runs/07_release.rst)).
 
 ## Documents
 
