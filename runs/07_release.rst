@@ -250,7 +250,7 @@ DEF.
    * - 07f
      - 07e with the windows kept from round to round
      - 38
-     - stopped in round 5, with router violations against the windows over cells
+     - stopped in round 5 (offenders 0 and 10), with the detailed router at 17 violations on Metal1 to Metal4
      -
    * - 07g
      - four rounds of 07c, then reserved-strip rounds alone with their windows kept
