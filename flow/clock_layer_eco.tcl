@@ -74,7 +74,6 @@ proc lower_jogs {net} {
 proc jog_window {jog} {
   global block pin_gap side_margin end_margin
   lassign $jog layer x1 y1 x2 y2 half boxes
-  set side $side_margin
   if {$x1 > $x2 || $y1 > $y2} {
     lassign [list $x2 $y2 $x1 $y1] x1 y1 x2 y2
   }
@@ -89,9 +88,9 @@ proc jog_window {jog} {
     }
   }
   if {$y1 == $y2} {
-    set rect [list [expr {$x1 + $low}] [expr {$y1 - $half - $side}] [expr {$x2 + $high}] [expr {$y1 + $half + $side}]]
+    set rect [list [expr {$x1 + $low}] [expr {$y1 - $half - $side_margin}] [expr {$x2 + $high}] [expr {$y1 + $half + $side_margin}]]
   } else {
-    set rect [list [expr {$x1 - $half - $side}] [expr {$y1 + $low}] [expr {$x1 + $half + $side}] [expr {$y2 + $high}]]
+    set rect [list [expr {$x1 - $half - $side_margin}] [expr {$y1 + $low}] [expr {$x1 + $half + $side_margin}] [expr {$y2 + $high}]]
   }
   lassign $rect wx1 wy1 wx2 wy2
   if {$wx2 <= $wx1 || $wy2 <= $wy1} {

@@ -35,14 +35,13 @@ proc net_signature {net} {
 }
 
 # A repair round is worth a new detailed route only on a clean route.
-set router_violations 0
-set report [open $build/route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr router_violations
-  }
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }
-close $report
+set router_violations [router_violations $build/route_drc.rpt]
 puts "eco: router violations $router_violations"
 
 if {!$router_violations && ($setup_misses || $hold_misses || $slew_misses || $capacitance_misses || $antenna_misses)} {
@@ -84,13 +83,6 @@ if {!$router_violations && ($setup_misses || $hold_misses || $slew_misses || $ca
 
 source flow/reserved_eco.tcl
 source flow/clock_layer_eco.tcl
-
-proc router_violations {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
 
 # trunk nets routed again
 # Both kinds of window are set in the same round, since a net routed away
