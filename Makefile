@@ -76,7 +76,7 @@ early: $(BUILD)/placed.odb
 
 # clock tree, with repair at the slow and fast corners
 $(BUILD)/cts.sum: $(BUILD)/placed.odb $(SRAM_VIEWS) $(FAST_VIEWS) force
-	$(call input_sum,$(BUILD)/placed.odb $(FLOW_COMMON) $(FAST_VIEWS) flow/cts.tcl flow/sram_clocks.tcl flow/padding.tcl flow/clock_padding.tcl)
+	$(call input_sum,$(BUILD)/placed.odb $(FLOW_COMMON) $(FAST_VIEWS) flow/cts.tcl flow/clock_structure.tcl flow/sram_clocks.tcl flow/padding.tcl flow/clock_padding.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null
@@ -85,7 +85,7 @@ cts: $(BUILD)/cts.odb
 
 # global and detailed routing, antennas and fill
 $(BUILD)/route.sum: $(BUILD)/cts.odb $(SRAM_VIEWS) $(FAST_VIEWS) force
-	$(call input_sum,$(BUILD)/cts.odb $(FLOW_COMMON) $(FAST_VIEWS) flow/route.tcl flow/padding.tcl flow/clock_padding.tcl $(ROUTE_HOOK))
+	$(call input_sum,$(BUILD)/cts.odb $(FLOW_COMMON) $(FAST_VIEWS) flow/route.tcl flow/final_timing.tcl flow/padding.tcl flow/clock_padding.tcl $(ROUTE_HOOK))
 
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null
@@ -94,7 +94,7 @@ route: $(BUILD)/route.odb
 
 # last repairs on the routed layout
 $(BUILD)/eco.sum: $(BUILD)/route.odb force
-	$(call input_sum,$(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(FAST_VIEWS) flow/eco.tcl flow/reserved_eco.tcl flow/clock_layer_eco.tcl flow/padding.tcl flow/clock_padding.tcl $(ROUTE_HOOK))
+	$(call input_sum,$(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(FLOW_COMMON) $(FAST_VIEWS) flow/eco.tcl flow/reserved_eco.tcl flow/final_timing.tcl flow/padding.tcl flow/clock_padding.tcl $(ROUTE_HOOK))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null

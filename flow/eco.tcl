@@ -6,25 +6,17 @@ load_design route
 set_dont_use $dont_use_cells
 source flow/padding.tcl
 source flow/clock_padding.tcl
-read_spef $build/route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/route_$corner.spef
+}
 set block [ord::get_db_block]
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
 
-# rerouted nets keep the route stage's vias in pins, and trunk nets its layers
-set via_in_pin {-via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3}
+# rerouted nets keep the route stage's trunk layers
 set trunk_nets [lmap net [trunk_nets] { $net getName }]
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
-
-# what the routed layout misses
-report_timing_summary
-set setup_misses [sta::endpoint_violation_count max]
-set hold_misses [sta::endpoint_violation_count min]
-set slew_misses [sta::max_slew_violation_count]
-set capacitance_misses [sta::max_capacitance_violation_count]
-set antenna_misses [check_antennas]
-puts "eco: setup $setup_misses, hold $hold_misses, slew $slew_misses, capacitance $capacitance_misses, antenna nets $antenna_misses"
 
 proc net_signature {net} {
   set pins {}
@@ -41,11 +33,23 @@ proc router_violations {report} {
   close $file
   return $count
 }
-set router_violations [router_violations $build/route_drc.rpt]
-puts "eco: router violations $router_violations"
 
-if {!$router_violations && ($setup_misses || $hold_misses || $slew_misses || $capacitance_misses || $antenna_misses)} {
-  # repair round on the routed layout
+# repair rounds on the routed layout
+# A second round takes what the first one's new wires left, such as a
+# detour that breaks the slew limit, on a fresh extraction.
+set repair_rounds 2
+set drc_report $build/route_drc.rpt
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  report_timing_summary
+  set setup_misses [sta::endpoint_violation_count max]
+  set hold_misses [sta::endpoint_violation_count min]
+  set slew_misses [sta::max_slew_violation_count]
+  set capacitance_misses [sta::max_capacitance_violation_count]
+  set antenna_misses [check_antennas]
+  set router_violations [router_violations $drc_report]
+  puts "eco: round $round, setup $setup_misses, hold $hold_misses, slew $slew_misses, capacitance $capacitance_misses, antenna nets $antenna_misses, router violations $router_violations"
+  if {$router_violations || !($setup_misses || $hold_misses || $slew_misses || $capacitance_misses || $antenna_misses)} break
+
   set before [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -77,63 +81,63 @@ if {!$router_violations && ($setup_misses || $hold_misses || $slew_misses || $ca
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build/eco_drc.rpt -droute_time_limit 2400 -verbose 1 {*}$via_in_pin
+  set drc_report $build/eco_drc_$round.rpt
+  detailed_route -output_drc $drc_report -droute_time_limit 2400 -verbose 1 {*}$via_in_pin
   check_antennas
+  read_extracted eco_round_$round
 }
 
 source flow/reserved_eco.tcl
-source flow/clock_layer_eco.tcl
 
-# trunk nets routed again
-# Both kinds of window are set in the same round, since a net routed away
-# from one can run into the other. Windows on Metal5 grow with each round,
-# so a net that only moved along the strip is pushed further. Windows on the
-# lower layers keep their size, as they lie over cells whose pins need them.
-set trunk_rounds 6
-for {set round 1} {$round <= $trunk_rounds} {incr round} {
-  set window_scale $round
-  set reserved [reserved_offenders]
-  set jogs [jog_offenders]
-  puts "trunk eco: round $round, [llength $reserved] shapes within double spacing of a reserved strip, [llength $jogs] jogs on Metal2 and Metal3"
-  if {![llength $reserved] && ![llength $jogs]} break
+# trunk wires beside the reserved strips routed again
+set reserved_rounds 3
+for {set round 1} {$round <= $reserved_rounds} {incr round} {
+  set offenders [reserved_offenders]
+  puts "reserved eco: round $round, [llength $offenders] trunk shapes within double spacing of a reserved strip"
+  if {![llength $offenders]} break
 
   set windows {}
   set nets [dict create]
-  foreach offender $reserved {
+  foreach offender $offenders {
     dict set nets [[lindex $offender 0] getName] [lindex $offender 0]
     lappend windows [reserved_window $offender]
   }
-  foreach offender $jogs {
-    dict set nets [[lindex $offender 0] getName] [lindex $offender 0]
-    set window [jog_window [lindex $offender 1]]
-    if {$window ne ""} {
-      lappend windows $window
-    }
-  }
-  puts "trunk eco: [dict size $nets] nets routed again inside [llength $windows] windows"
   global_route -start_incremental
   dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/trunk_eco_drc.rpt -droute_time_limit 900 -verbose 1 {*}$via_in_pin
+  detailed_route -output_drc $build/reserved_eco_drc.rpt -droute_time_limit 900 -verbose 1 {*}$via_in_pin
   foreach window $windows {
     odb::dbObstruction_destroy $window
   }
 
   # Violations against a window are gone with it, and the rest get one more
   # route. A round that still leaves the route unclean ends the stage.
-  if {[router_violations $build/trunk_eco_drc.rpt]} {
-    detailed_route -output_drc $build/trunk_eco_drc.rpt -droute_time_limit 900 -verbose 1 {*}$via_in_pin
+  if {[router_violations $build/reserved_eco_drc.rpt]} {
+    detailed_route -output_drc $build/reserved_eco_drc.rpt -droute_time_limit 900 -verbose 1 {*}$via_in_pin
   }
-  set left [router_violations $build/trunk_eco_drc.rpt]
+  set left [router_violations $build/reserved_eco_drc.rpt]
   if {$left} {
-    error "trunk eco: round $round left $left router violations, see $build/trunk_eco_drc.rpt"
+    error "reserved eco: round $round left $left router violations, see $build/reserved_eco_drc.rpt"
   }
 }
-set reserved_misses [llength [reserved_offenders]]
-set jog_misses [llength [jog_offenders]]
-puts "trunk eco: left $reserved_misses shapes within double spacing of a reserved strip, $jog_misses jogs on Metal2 and Metal3"
+puts "reserved eco: [llength [reserved_offenders]] trunk shapes left within double spacing of a reserved strip"
+
+# trunk wires on Metal2 and Metal3
+# The layer hold on the trunk nets is a preference of the router, which can
+# still step down where Metal4 and Metal5 are full. Such wires are counted
+# here, and the rule report judges them.
+set lower_layers [lmap name {Metal2 Metal3} { [ord::get_db_tech] findLayer $name }]
+set lower_wires 0
+foreach net [trunk_nets] {
+  foreach shape [wire_shapes $net $lower_layers] {
+    if {[lindex $shape 1] eq "wire"} {
+      incr lower_wires
+    }
+  }
+}
+puts "eco: $lower_wires trunk wire segments on Metal2 and Metal3, pin landings included"
 
 # clock nets over Liberty's fanout limit
 # Repair does not buffer clock nets, so a clock net over 8 loads here comes
@@ -157,10 +161,5 @@ puts "eco: clock nets over a fanout of 8: $clock_fanout_misses"
 
 save_stage eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
-report_timing_summary
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
-report_checks -path_delay min -corner fast -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+set stage eco
+source flow/final_timing.tcl

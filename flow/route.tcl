@@ -66,21 +66,12 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# Vias from Metal1 to Metal3 stand inside their pins, so that a clock pin is
-# reached by its via stack alone, never by a Metal1 jog to a via beside the
-# cell. A route that has not closed after 45 minutes is stopped and reported.
-set via_in_pin {-via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3}
+# A route that has not closed after 45 minutes is stopped and reported.
 detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 2700 -verbose 1 {*}$via_in_pin
 check_antennas
 
 # The database is saved before extraction, which drops the router's patches.
 save_stage route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef $build/route.spef
-report_timing_summary
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
-report_checks -path_delay min -corner fast -group_path_count 5 -format end
-report_checks -path_delay max -corner slow
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+set stage route
+source flow/final_timing.tcl

@@ -31,6 +31,12 @@ foreach corner $corners {
 # cells kept out of placement and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
+# detailed routing options
+# Vias from Metal1 to Metal3 stand inside their pins, so that a clock pin is
+# reached by its via stack alone, never by a Metal1 jog to a via beside the
+# cell.
+set via_in_pin {-via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3}
+
 # a stage starts from the netlist or from the stage before
 proc load_design {stage} {
   global design build sram_masters func_sdc platform
@@ -47,6 +53,28 @@ proc load_design {stage} {
   }
   read_sdc $func_sdc
   source $platform/setRC.tcl
+  kit_via_resistance
+}
+
+# via resistances of the technology LEF
+# The platform's wire values set the cuts at a tenth of the technology LEF's
+# resistance. Sign-off extracts with the LEF's values, so every stage takes
+# them too.
+proc kit_via_resistance {} {
+  global platform
+  set tech [ord::get_db_tech]
+  set stream [open $platform/lef/sg13g2_tech.lef]
+  set layer NULL
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^END\s} $line]} {
+      set layer NULL
+    } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+    }
+  }
+  close $stream
 }
 
 # database for the next stage, DEF for sign-off and pictures
@@ -92,4 +120,73 @@ proc trunk_nets {} {
     }
   }
   return $nets
+}
+
+# rectangles of a routed net's wires and via landings on the given layers,
+# each as layer, kind (wire or via) and box in database units
+proc wire_shapes {net layers} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op <= $::odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+      set previous {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[llength $previous] && $layer in $layers} {
+        lassign $previous px py
+        set half [expr {[$layer getWidth] / 2}]
+        lappend shapes [list $layer wire [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
+          [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]]
+      }
+      set previous [list $x $y]
+    } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $previous x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] in $layers} {
+          lappend shapes [list [$box getTechLayer] via [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+        }
+      }
+      set layer [$decoder getLayer]
+    }
+  }
+  return $shapes
+}
+
+# extraction of the routed layout, with a copy of the parasitics for each
+# corner read for that corner
+# The kit has one set of extraction rules. Sign-off scales the capacitance by
+# the factors below, through the unit in the header, and keeps the resistance
+# nominal.
+proc read_extracted {name} {
+  global build corners platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  set capacitance_scales {slow 1.12 typical 1.0 fast 0.88}
+  foreach corner $corners {
+    set source [open $build/$name.spef]
+    set target [open $build/${name}_$corner.spef w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $target "*C_UNIT [expr {$value * [dict get $capacitance_scales $corner]}] $unit"
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
 }
