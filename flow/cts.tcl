@@ -25,12 +25,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins held out of the tree"
 
-# register trees
+# region roots and trunk, then the trees below them
 # Liberty's fanout limit of 8 binds the leaves. The trunk rule is given
-# before routing, since repair after the tree fails on ruled nets.
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none
+# before routing, since repair after the tree fails on ruled nets. The tree
+# is built of buffers alone, because below the fixed trunk the builder chose
+# inverters for the gated trees, and their small pins took Metal2 and Metal3
+# landings where clock gates stand close together.
+source flow/clock_structure.tcl
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none \
+  -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach blockage $tree_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_regions
 
 source flow/sram_clocks.tcl
 source flow/clock_padding.tcl
