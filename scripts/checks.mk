@@ -18,7 +18,7 @@ RESET_CHECK = tools/reset_x_check.sh
 
 CHECKS := rule-report current-density scan-flush reset-check utilization abstract-check
 
-.PHONY: own-checks $(CHECKS) checks-selftest sram-timing
+.PHONY: own-checks $(CHECKS) checks-selftest sram-timing clock-nets
 
 own-checks: $(CHECKS)
 
@@ -52,6 +52,15 @@ abstract-check:
 
 checks-selftest:
 	@scripts/selftest_checks.sh $(CHECKS_BUILD)/selftest
+
+# upper clock nets by level: span, length by layer, and any wire in the street
+# or near the keep-out (a report, not a check)
+CLOCK_NETS_ODB ?= build/vp8_inter/final.odb
+
+clock-nets:
+	@mkdir -p $(CHECKS_BUILD)
+	CLOCK_NETS_ODB=$(CLOCK_NETS_ODB) $(LAYOUT) scripts/clock_nets.tcl > $(CHECKS_BUILD)/clock_nets.txt 2>&1; \
+	  status=$$?; sed -n '/^street: nets with/,$$p' $(CHECKS_BUILD)/clock_nets.txt; exit $$status
 
 # SRAM clock offset and slack into and out of the SRAM pins, on sign-off's
 # layout and parasitics, for each mode and corner (a report, not a check)
