@@ -34,6 +34,36 @@ proc router_violations {report} {
   return $count
 }
 
+# nets that a detailed route report names
+proc violation_nets {report} {
+  set file [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  lmap name $names { string range $name 4 end }
+}
+
+# A route left with violations gets up to two more tries, each with the
+# wires of every net that the report names destroyed and routed again.
+proc route_clean {report limit} {
+  global block via_in_pin
+  for {set try 1} {$try <= 2 && [router_violations $report]} {incr try} {
+    set nets {}
+    foreach name [violation_nets $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    puts "eco: [router_violations $report] router violations, [llength $nets] nets routed again"
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_time_limit $limit -verbose 1 {*}$via_in_pin
+  }
+}
+
 # repair rounds on the routed layout
 # A second round takes what the first one's new wires left, such as a
 # detour that breaks the slew limit, on a fresh extraction.
@@ -55,12 +85,31 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set before [$net getName] [net_signature $net]
   }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup
   repair_timing -hold -hold_margin 0.1
+
+  # Unchanged cells hold their places while the new and resized ones are
+  # legalized, so that only the nets of those are routed again.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # wires of every net whose pins changed or moved are routed again
@@ -83,7 +132,15 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   check_placement -verbose
   set drc_report $build/eco_drc_$round.rpt
   detailed_route -output_drc $drc_report -droute_time_limit 2400 -verbose 1 {*}$via_in_pin
-  check_antennas
+  route_clean $drc_report 900
+
+  # Antenna violations left by the new wires are bridged on higher metal.
+  if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30 -jumper_only
+    detailed_route -output_drc $drc_report -droute_time_limit 900 -verbose 1 {*}$via_in_pin
+    route_clean $drc_report 900
+    check_antennas
+  }
   read_extracted eco_round_$round
 }
 
