@@ -71,21 +71,7 @@ if {$view eq "constraints"} {
 if {$view eq "timing"} {
   read_sdc $views/$design.func.sdc
 
-  # The platform's wire values set the cuts at a tenth of the technology
-  # LEF's resistance, and the database keeps that. The extraction takes the
-  # LEF's values, as the power grid and sign-off do.
-  set stream [open $platform/lef/sg13g2_tech.lef]
-  set layer NULL
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer [$tech findLayer $name]
-    } elseif {[regexp {^END\s} $line]} {
-      set layer NULL
-    } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      $layer setResistance $ohms
-    }
-  }
-  close $stream
+  kit_via_resistance
 
   set capacitance_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
