@@ -3,7 +3,8 @@ Design review
 
 The plan was given, with the statement of work, to reviewers who had no part in it. They worked concrete cases
 through it and reported only faults that they could show. A second reading of the plan added five cases (S1 to S5). The floorplan changed after the first routes (wider cache
-channels and a street between the bank columns), and that change was reviewed the same way (F1 to F8).
+channels and a street between the bank columns), and that change was reviewed the same way (F1 to F8). The clock structure by region and a wider street were given to a
+reviewer who had not worked on them, with the plan (C1 to C13).
 The table keeps each fault, the fix now in the plan and the test or run that covers it.
 
 .. list-table::
@@ -156,6 +157,86 @@ The table keeps each fault, the fix now in the plan and the test or run that cov
        plan's offset is restated as at least 0.4 ns at the slow corner with positive slack at every SRAM pin; the
        release run gives 0.44 to 0.94 ns.
      - sign-off electrical and slack checks and ``make sram-timing`` on the release run (run 06)
+   * - C1
+     - A double-spaced clock wire on Metal5 needs 0.42 um from the wire assumed on a reserved track, so tracks 2 and 6
+       of each nine are illegal for it, but the router keeps only single spacing to the reserved blockage and may put
+       it there, where the rule report counts it.
+     - high
+     - The plan names the tracks a trunk wire may use (k mod 9 of 7, 8, 0, 1). The ECO stage's reserved-strip rounds
+       enforce it on the routed layout. Widening every strip for every net was weighed at global route and rejected
+       (two tracks a row lost to the signals).
+     - rule report reserved-track count, run 08
+   * - C2
+     - The insertion-delay and skew limits were not derived from a margin.
+     - medium
+     - The plan derives them: setup slack less 0.1 times the latency beyond the common point (0.155 ns at 2.0 ns), and
+       release 1.0's worst paths (0.26 ns at 0.46 ns of skew and 2.07 ns of latency) as the reference.
+     - sign-off slack and the clock-insertion report, run 08
+   * - C3
+     - Hold between neighbouring registers in adjacent regions was argued without sign-off's 5% derate (0.085 to
+       0.096 ns more than stated).
+     - medium
+     - The flow's hold repair reads the same SDC, which sets the derate, at both corners with a 0.1 ns margin. The
+       argument from region means was dropped.
+     - sign-off hold at the fast corner, run 08
+   * - C4
+     - The SRAM read budget took the flop's setup as 0.1 ns; the scan flop's is 0.30 to 0.36 ns, so 0.21 ns remains
+       without an offset, not 0.44 ns.
+     - medium
+     - Figures restated in the plan and the layout chapter (about 1.0 ns at an offset of 0.8 ns).
+     - ``make sram-timing``, run 08
+   * - C5
+     - An antenna diode on a clock net with eight loads makes nine pins for the timer's fanout check, and the flow's
+       own list of clock fanout leaves diodes out.
+     - medium
+     - None in the flow: sign-off's electrical check counts the loads as the timer does and judges it.
+     - sign-off electrical check, run 08
+   * - C6
+     - A clock gate whose registers span regions (each filter lane's, 357 registers over up to 1.9 mm) has a tree
+       that crosses regions and the keep-out's ring, and region means cannot be read for gated registers.
+     - medium
+     - A gated register now belongs to its gate's region. Cloning gates per region would change the netlist after the
+       RTL freeze, and is left open with the count of such trees.
+     - the clock-net report of run 08 (trunk nets near the keep-out)
+   * - C7
+     - The regions did not tile the core (the strip above the keep-out belonged to none), and the channels were not
+       defined.
+     - low
+     - Regions given as an ordered list that tiles the core, the strip given to ``channel_low``, channels A to D
+       defined.
+     - the structure's own report of sinks by region, run 08
+   * - C8
+     - The plan said no trunk needs the keep-out's ring, then counted tracks in it.
+     - low
+     - Restated at the trunk's own height, 60 um from the keep-out.
+     - the clock-net report, run 08
+   * - C9
+     - The ``apb_clk`` area figures could not both hold.
+     - low
+     - Given as run 07's measured span.
+     - the clock-net report, run 08
+   * - C10
+     - With the wider street the east window-buffer SRAM overhangs the keep-out by 93 um (69 um before), so about 40
+       of its pins face the keep-out 13 um away.
+     - low
+     - The wider street was tried (trial 08b) and put 341 clock shapes in the keep-out's ring, as clock nets north of
+       the keep-out took the longer gap. The street stays at 80 um and the plan says why.
+     - trial 08b; sign-off routing and DRC, run 08
+   * - C11
+     - The trunk buffers' cell and places were not given.
+     - low
+     - Named (``sg13g2_buf_16``) with their coordinates.
+     -
+   * - C12
+     - The SRAM feed choice compared the feed's arrival, not the pin's.
+     - low
+     - The choice already subtracts the leaf's delay (0.15 ns) from the target; the plan now says so.
+     - ``make sram-timing``, run 08
+   * - C13
+     - The layout chapter still gave the 80 um street.
+     - low
+     - Moot: the street stays at 80 um.
+     -
 
 Final state
 -----------

@@ -190,33 +190,50 @@ AND of ``scan_en`` and the last ``Q``. Where a chain would end on a first synchr
 Clock tree
 ----------
 
-``flow/cts.tcl`` builds the trees of ``clk`` and ``apb_clk`` from their pins on the south edge. Leaf clusters drive
-eight pins at most, since Liberty's fanout limit of 8 holds for clock nets too. Every clock net that drives another
-tree cell (a buffer or a clock gate) is a trunk net: it is routed on Metal4 and Metal5 only and gets the rule
-``clock_trunk`` with double spacing on both layers. The rule is given at the start of routing, because repair after
-the tree fails on nets that already carry one. Leaf nets may use every signal layer.
+``flow/cts.tcl`` builds the trees of ``clk`` and ``apb_clk`` from their pins on the south edge. The SRAM clock pins
+are taken off the net first, so that the tree builder does not balance them with the registers. For ``clk``,
+``flow/clock_structure.tcl`` then builds the structure that the plan's clocking chapter gives:
 
-The SRAM clock pins are taken off the net before the tree is built, so that the tree does not balance them with the
-registers. ``flow/sram_clocks.tcl`` then gives each pin its own ``sg13g2_buf_4`` in the first row outside the macro
-halo in front of the pin, so the Metal2 stub into ``A_CLK`` lies on a leaf net. The buffer is fed from a trunk net of
-``clk`` that is reached from the pin through buffers alone (never through a clock gate), that drives fewer than eight
-pins, and whose arrival lies nearest the register leaves' mean arrival less the offset. Trunk nets within 900 um are
-preferred, each counted with 0.2 ps per um of distance. Each feed's pin count includes the leaves added to it, so that
-no feed passes the fanout limit of 8 (in run 04 eight cache-bank leaves landed on one net and left it at 10). The
-stage fails if no feed has room. The leaf buffers and their nets are kept out of repair.
+#. It finds the cache banks and the upper window buffer by master and name, takes the cache block, the street and the
+   pin channels from their outlines, and takes the keep-out as the largest placement blockage.
+#. Each register clock pin and clock gate input of ``clk`` is given to a region by its place, and each region gets a
+   root buffer (``sg13g2_buf_16``) that drives all of its pins, inserted at the region's root point.
+#. Each SRAM clock pin gets its own ``sg13g2_buf_4`` in the first row outside the macro halo in front of the pin, so
+   the Metal2 stub into ``A_CLK`` lies on a leaf net. The leaves of each region hang on an SRAM root
+   (``sg13g2_buf_16``). The two channel regions' SRAM roots stand beside the channel root at the cache's east edge,
+   so that the leaves are reached along the channel, and the others at the mean place of their leaves, moved out of
+   the street and the keep-out's clearance.
+#. The three hubs and the port's root buffer are inserted in front of the region roots and the SRAM roots, each hub
+   driving the roots of its regions.
+#. The rows are legalized, and placement blockages are set over the street and over the keep-out grown by 20 um.
+
+The trunk cells, the two channel roots, the SRAM branches and their nets are marked as not to be touched, so that
+the tree builder keeps them, and it builds the region trees and the gated trees below the region roots. It may size and
+move the other six region roots to balance the regions, but the blockages keep every cell that it places out of the
+street and the keep-out's clearance. A channel root moved into the cache would draw the north hub's net up the street
+(trial 08e). The blockages are then removed. The stage reports where each region root ended, its region, and whether it
+lies in the street or the clearance, each region's register arrival range and mean, and each SRAM clock pin's arrival
+against the register mean (``flow/sram_clocks.tcl``).
+
+Leaf clusters drive eight pins at most, since Liberty's fanout limit of 8 holds for clock nets too. Every clock net that
+drives another tree cell (a buffer or a clock gate) is a trunk net: it is routed on Metal4 and Metal5 only and gets the
+rule ``clock_trunk`` with double spacing on both layers. The rule is given at the start of routing, because repair
+after the tree fails on nets that already carry one. Leaf nets may use every signal layer.
 
 The offset follows from the read path at the slow corner. The read takes 6.4 to 6.7 ns, 7.04 ns with the 5% derate,
-and the period less setup uncertainty and flop setup leaves about 7.48 ns, so with no offset about 0.44 ns remains for
-the wire to the flop at the pin edge. The aim is an offset of 0.8 ns, which leaves about 1.2 ns. The same offset
+and the period less setup uncertainty and the scan flop's setup (0.30 to 0.36 ns) leaves about 7.25 ns, so with no
+offset about 0.21 ns remains for the wire to the flop at the pin edge. The aim is an offset of 0.8 ns, which leaves
+about 1.0 ns. The same offset
 covers the SRAM input hold (about 1.1 ns at the slow corner and 0.4 ns at the fast one, up to 1.38 and 0.64 ns at the
 largest slews) less the launching flop's clock to output, and hold repair inserts delay cells for the rest. The
 offset shrinks at the fast corner with the tree's own delay, which is why hold is repaired with both corners loaded.
+With the SRAM roots one level above the register trees, the offset is about one tree depth below the region root.
 
 Every buffer, inverter and clock gate on a trunk net then gets two free sites on each side
 (``flow/clock_padding.tcl``), kept through routing and the ECO stage. A trunk net's via onto Metal4 needs the tracks
 beside it free for the trunk rule's double spacing, and a packed row of clock gates and buffers leaves none there.
 
-After the SRAM leaves the functional SDC is read again with ``clock_tree_built`` set, so that clocks are propagated
+After the tree the functional SDC is read again with ``clock_tree_built`` set, so that clocks are propagated
 and the port budgets follow the tree. Setup is then repaired at the slow corner and hold at both, with a hold margin
 of 0.1 ns.
 
@@ -336,40 +353,46 @@ Slew and capacitance keep 20% of each limit in hand, because sign-off extracts t
 capacitance than the flow's rules give. Antenna violations are mended with ``sg13g2_antennanp`` diodes at a ratio
 margin of 30%. The rows are then filled with ``sg13g2_fill_*`` cells alone, since decap cells break rule M1.b, and the
 detailed router runs for at most 45 minutes. Vias from Metal1 to Metal3 are held inside their pins, so that a clock
-pin is reached by its via stack and not by a Metal1 jog to a via beside the cell. The database and DEF are written before parasitics are extracted, because
-extraction drops the router's patches. The stage then extracts with the platform's rules, writes ``route.spef``, reads
-it back for the timer and reports timing at both corners.
+pin is reached by its via stack and not by a Metal1 jog to a via beside the cell. The database and DEF are written
+before parasitics are extracted, because extraction drops the router's patches.
+
+The stage's last timing (``flow/final_timing.tcl``, also at the end of the ECO stage) is set up as sign-off's. Every
+stage takes the via resistances of the technology LEF (20 ohm a cut), where the platform's wire values give a tenth of
+that. The layout is extracted once with the platform's rules into ``route.spef``, and a copy for each corner scales
+the capacitance as sign-off does (1.12 at the slow corner, 0.88 at the fast), with the resistance nominal. Each copy is
+read for its own corner, and the SDC is read again after extraction, since it picks the reference register of the port
+budgets from the clock arrivals when it is read. On run 07's layout this timing gave setup at the slow corner
+0.104 ns below sign-off's (-0.214 against -0.111 ns) and hold at the fast corner within 2 ps. The rest of the setup
+difference is the flow's extractor, which gives 3% more capacitance on data nets and 5% more on clock nets than
+sign-off's. The flow's slow setup slack is therefore read as up to 0.11 ns below sign-off's.
 
 ECO
 ---
 
-``flow/eco.tcl`` reads the routed database with its SPEF and counts the endpoints that miss setup or hold, the slew
-and capacitance violations and the antenna violations. If the route left no router violation and any of these is
-found, one repair round follows: fillers are removed, slew and capacitance (with the same 20% in hand), setup and hold
-are repaired inside an incremental global route, the wires of every net whose pins changed or moved are destroyed,
-antennas are repaired, the rows are filled again and the detailed router finishes the touched nets. Otherwise the
-database passes unchanged.
+``flow/eco.tcl`` reads the routed database with the route stage's parasitics of each corner and counts the endpoints
+that miss setup or hold, the slew and capacitance violations and the antenna violations. If the route left no router
+violation and any of these is found, a repair round follows: fillers are removed, slew and capacitance (with the
+same 20% in hand), setup and hold are repaired inside an incremental global route, and the new and resized cells are
+legalized while every unchanged cell is locked in place. The wires of every net whose pins changed or moved are
+destroyed, antennas are repaired, the rows are filled again and the detailed router finishes the touched nets. If the
+router leaves violations, the wires of the nets that its report names are destroyed and routed again, up to twice, and
+antenna violations left after that are bridged on higher metal and routed again. The layout is then extracted again as in the last timing, and a second round follows on the same terms,
+because the first round's new wires can leave a detour that breaks the slew limit (trial 08e: 3 slew and 2
+capacitance misses after the first round, none after the second). Otherwise the database passes unchanged.
 
 The router keeps the trunk rule's double spacing from other wires but only single spacing from a blockage, so a trunk
 wire can land on the track next to a reserved strip, 0.22 um from the wire assumed on it where 0.42 um is needed. The
 stage then finds every Metal5 shape of a trunk net within double spacing of a reserved strip, widens that strip by one
 track on both sides over the shape and 5 um beyond it, destroys the net's wires and routes it again inside an
 incremental global route. Signal wires on the two tracks inside the window move with it. The windows are removed after
-each round.
+each round, and up to three rounds run. A round that leaves router violations is routed once more without its windows,
+and a violation left after that stops the stage. The stage also counts the trunk nets' wire segments on Metal2 and
+Metal3, which the rule report judges.
 
-The per-net layer hold on the trunk nets is a preference of the router, which still takes a Metal2 or Metal3 jog where
-Metal4 or Metal5 is full: beside the keep-out, where the reserved strips leave Metal5 few tracks, and at pins whose
-Metal4 track is taken. The stage therefore also finds every Metal2 or Metal3 segment of a trunk net that is longer
-than 0.4 um and does not lie inside a cell that the net connects. Each such jog is blocked on its layer in a window
-1 um wider than the jog on every side, cut back to 0.5 um short of a connected cell at either end so that the via
-stack on the pin keeps its place, and its net is routed again. Both kinds of window are set in the same round,
-because a net moved away from one can run into the other. Up to six rounds run, and the Metal5 windows grow by 5 um
-with each round, so that a net that only moved along the strip is pushed further. The lower windows keep their size,
-because they lie over cells whose pins need those layers. A round that leaves router violations is routed once more
-without its windows, and a violation left after that stops the stage. In run 07 the rounds took the route's 38 shapes
-below Metal4 down to 20, all on one net, but the growing Metal5 windows moved that net (``clknet_3_1__f_clk``) into
-the street between the bank columns, and the detour made sign-off's setup miss of 0.111 ns. The flow's own timing
-after the stage did not show it (+0.315 ns). Widening every reserved strip for every net from the
+Up to run 07 the stage also routed again every trunk net with a Metal2 or Metal3 jog, inside windows on those layers,
+in rounds shared with the reserved-strip windows. In run 07 those rounds moved one trunk net into the street between
+the bank columns, and the detour made sign-off's setup miss of 0.111 ns. With the clock structure of run 08 the trunk
+keeps out of the street, and the jog rounds were removed. Widening every reserved strip for every net from the
 floorplan on was weighed at global route and rejected:
 
 .. list-table:: Global route of the same clock tree database

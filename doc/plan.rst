@@ -136,18 +136,118 @@ four-phase handshake, and every crossing path is bounded to one core period (7.8
 asynchronously and released through ``reset_sync``; ``test_mode`` bypasses the synchronizers. The interface chapter
 gives what each reset alone does and its minimum length.
 
-The core tree starts at the ``clk`` pin on the south edge. Its trunk above the leaf buffers runs on Metal4 and Metal5
-only, at double spacing. The nets from ``clk`` and ``apb_clk`` to their tree roots are part of the trunk, so both clock
-pins are on Metal4. The SRAM clocks arrive earlier than their capture flops' clocks, because the 512x64 read takes 6.4
+Clock structure
+~~~~~~~~~~~~~~~
+
+The core clock is distributed by region. Every register clock pin and clock gate input on the ``clk`` net belongs to
+one of eight regions, each with a root buffer, and the trunk from the ``clk`` pin to the region roots is built and
+placed by script before the tree builder runs. The tree builder then builds each region's tree below its root, and the
+trees behind the clock gates, balanced against each other. A gated register belongs to the region of its gate. The
+regions follow the macros and the keep-out, so that no net above a region root needs the street between the bank
+columns or the ground within 20 um of the keep-out.
+
+The cache block is the outline of the eight banks and the upper window buffer (x 10 to 1659 um, from the window
+buffer's lower edge at y 1058 um to the die's upper edge). Its channels lie between its macro rows: A between the
+window buffer and banks 0 and 1, B between banks 0 and 1 and banks 2 and 3 (their pins face it), C between the two
+bank pairs and D between banks 4 and 5 and banks 6 and 7 (pins facing). A place is given to the first region in this
+list that holds it, so the regions tile the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area
+     - Root
+   * - ``channel_low``, ``channel_high``
+     - the cache block, split halfway between the upper edge of channel B and the lower edge of channel D, and the
+       street with it; ``channel_low`` also takes the strip between the keep-out and the window buffer above it
+     - 20 um east of the cache block, in the middle of channel B and of channel D
+   * - ``fetch_low``, ``fetch_high``
+     - east of the cache block and above the keep-out's upper edge, split halfway between that edge and the die's
+     - the mean of the region's sinks
+   * - ``east``
+     - east of the keep-out (east lanes, predictor)
+     - the mean of the region's sinks
+   * - ``lanes_west``, ``lanes_middle``
+     - west of the keep-out, split at the street's axis
+     - the mean of the region's sinks
+   * - ``south``
+     - below the keep-out, between its sides (control region)
+     - the mean of the region's sinks
+
+A root that would fall within 30 um of the keep-out or in the street is moved out of it. The cache channels are fed
+from their east mouths along their own Metal5 tracks, because above the window buffer the banks block Metal1 to Metal4
+on both sides of the street, and the street's Metal4 is needed for the channel data.
+
+The trunk has three levels of ``sg13g2_buf_16``. The port's root buffer stands 20 um above the ``clk`` pin
+(x 1847.5 um) and drives three hubs, each 60 um off a corner of the keep-out: the west hub at (1530, 685) um and the
+east hub at (1950, 685) um below its lower edge, and the north hub at (1950, 1105) um above its upper right corner.
+The west hub drives ``lanes_west`` and ``lanes_middle``, the east hub ``east`` and ``south``, and the north hub the two
+fetcher regions and the two channel roots, and each hub also drives the SRAM roots of its regions. Every region root
+is therefore the third buffer from the pin, and the regions start level. The trunk cells and nets, the two channel
+roots and the SRAM branches are kept out of the tree builder and of repair. The tree builder may move and size the
+other region roots to balance the regions, but not into the street or the keep-out's clearance, which are blocked
+for its cells while it runs.
+
+Every clock net above the leaf buffers, the nets from ``clk`` and ``apb_clk`` to their first buffers included, runs on
+Metal4 and Metal5 only, at double spacing (0.42 um on Metal5), so both clock pins are on Metal4. On Metal5 such a wire
+may only use the tracks that keep 0.42 um from the wire assumed on a reserved track: with track k counted from a row's
+lower edge, those with k mod 9 of 7, 8, 0 and 1, at most two wires a row, and where a rail's via pad stands, track 7
+alone. The router keeps double spacing from other wires but only single spacing from a blockage, so the rule is
+enforced after routing: the ECO stage finds every trunk shape on Metal5 within double spacing of a reserved strip and
+routes its net again with the strip widened by one track around it. Widening every strip by one track for every net
+from the floorplan on was weighed at global route and rejected, because it took two tracks a row from the signals
+(layout chapter, ECO). Above the region roots the trunk is three nets. Its east-west run 60 um below the keep-out has
+the Metal5 of the lane field and the control region to itself, and its upright run to the north hub lies 60 um east of
+the keep-out, where Metal4 is not over capacity (run 07's global route).
+
+Clock gates and leaf buffers are placed with their registers by the tree builder and the placer, on the same side of
+the macros as the registers. A gate whose registers spread over several regions keeps one gate, so its tree crosses
+them: each filter lane's gate has 357 registers, spread up to 1.9 mm by placement, and its tree passes the keep-out.
+Cloning such a gate for each region would change the netlist after the RTL freeze, and the lanes are not fenced, so
+these trees stay as the tree builder makes them.
+
+Each SRAM clock pin has its own leaf buffer (``sg13g2_buf_4``) beside it, so the stub into the pin lies on a leaf
+net. The leaves of the region in front of the pin edges hang on an SRAM root (``sg13g2_buf_16``) that its hub drives
+beside the region root, so the SRAMs are clocked about one register-tree depth (0.7 to 0.9 ns) before their registers.
+The banks' SRAM roots stand beside the channel roots, so their wires run along the channel.
+
+The ``apb_clk`` tree is one region, the control region under the south pins, built by the tree builder from the
+``apb_clk`` pin. In run 07 its cells spanned x 1451 to 2019 um and y 23 to 386 um, 359 um below the keep-out.
+
+The budget for the tree is derived from the setup and hold margins at the slow and fast corners. For a path between
+two registers, setup slack is the period less the uncertainty (7.8125 - 0.23 ns), the data delay, the skew between
+capture and launch, and the derate on the clock paths beyond their common point. Sign-off's 5% derate counts on both
+sides, so it costs 0.1 times the latency beyond the common point. Between regions the common point is a hub or the
+port root, about 0.45 ns from the pin, so a latency of 2.0 ns costs 0.155 ns. Release 1.0's worst paths had 0.26 ns of
+slack with a latency of 2.07 ns and a register skew of 0.46 ns, so a tree that keeps latency at 2.0 ns and skew at
+0.40 ns leaves them at least as much. Hold is repaired by the flow at both corners with the same derate (the SDC sets
+it) and a margin of 0.1 ns, so skew at the fast corner costs delay cells, not misses. Region means within 0.15 ns of
+each other keep that cost small between neighbouring registers in adjacent regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slow corner
+     - Budget
+   * - Insertion delay to the registers of ``clk``
+     - 2.0 ns at most
+   * - Register skew of ``clk``
+     - 0.40 ns at most
+   * - Spread of the region means
+     - 0.15 ns at most
+   * - SRAM clock offset against the register mean
+     - at least 0.4 ns, aimed at 0.8 ns
+
+The SRAM clocks arrive earlier than their capture flops' clocks, because the 512x64 read takes 6.4
 to 6.7 ns at the slow corner. With 5% derate the read arrives 7.04 ns after the SRAM's clock edge, and the period less
-setup uncertainty and flop setup leaves 7.48 ns, so without an offset 0.44 ns remains for the wire to the flop. An
-offset of about 0.8 ns brings that to 1.2 ns. The same offset covers most of the SRAM input hold (about 1.1 ns slow,
+setup uncertainty and the scan flop's setup (0.30 to 0.36 ns in Liberty) leaves about 7.25 ns, so without an offset
+0.21 ns remains for the wire to the flop. An offset of about 0.8 ns brings that to about 1.0 ns. The same offset covers most of the SRAM input hold (about 1.1 ns slow,
 0.4 ns fast, up to 1.38 and 0.64 ns at the largest slews), and delay cells cover the rest. The feeds that the tree
 offers near each SRAM gave 0.44 to 0.94 ns at the slow corner in the release run, and there the read paths still kept
 0.94 ns of setup slack and the paths into the SRAM pins 0.53 ns of setup and 0.12 ns of hold slack at worst over the
 three corners. The offset is therefore specified as at least 0.4 ns at the slow corner, aimed at 0.8 ns, with positive
-setup and hold slack into and out of every SRAM pin in both modes at every corner. Each SRAM clock pin has its own leaf
-buffer beside it, fed from an earlier branch, so the Metal2 stub into the pin lies on a leaf net. Clock gates with a
+setup and hold slack into and out of every SRAM pin in both modes at every corner. Clock gates with a
 test enable (``sg13g2_slgcp_1``, test pin on ``scan_en``) gate each lane and each unit's pipeline groups.
 
 Port budgets
@@ -410,7 +510,16 @@ The channels were first planned at 60 um. Each one carries the read data of four
 the pins), their write data and addresses out of its east mouth, and the banks block Metal1 to Metal4, so only Metal3
 and the free two thirds of Metal5 run along it. At 60 um about 860 nets had to leave each mouth across some 354
 tracks, and the global route stayed over capacity (runs 02a, 02b and 02d). At 112 um with an 80 um street between the
-bank columns, which is the only way upright through the cache, the layout routes with no violation (runs 03 and 04).
+bank columns, which is the only way upright through the cache, the layout routes with no violation (runs 03 and 04). The
+street is still the global route's tightest place. In run 07 its busiest row needed 133 Metal4 tracks against 114
+free (the global router's capacity on the 0.48 um track grid, after its reserve and the blockages), most of them
+channel data and the assembler's own nets, and fewer than 4% of its Metal4 length was clock. The street can only be
+widened by moving the east column east, since the west column stands at the die's edge. A street of 104 um was tried
+in the flow of run 08 (trial 08c in the run record): the placer filled the wider street with more of the
+assembler's cells, so the vertical overflow there only fell from 4,981 to 4,581 tracks, while the east window-buffer
+SRAM then overhung the keep-out by 93 um instead of 69 um. The 13 um gap between the two then carried the clock nets
+that pass north of the keep-out, and 341 clock shapes on Metal2 and Metal3 lay in the keep-out's ring after routing.
+The street therefore stays at 80 um, and the detailed router closes it as in runs 03 to 07.
 The read path runs west to east along the cache channels into the assembler, and its writes reach the window buffers
 through the lane field's east side, so the 192-bit path passes north of the keep-out. Cells with five or more signal
 pins (full adders, four-input muxes, complex gates, scan flops) get one site of padding on each side.
