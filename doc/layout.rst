@@ -477,14 +477,14 @@ capacity, by the tracks over capacity in both directions added: yellow for 1 or 
 and dark red for 12 or more. The cells are grey and the macros white. The report comes from the global route before
 repair and detailed routing, so it shows where the detailed router had the least room.
 
-The pictures now in ``doc/`` were drawn from the release layout (run 06), which is the same layout that the flow of
-commit 4a4ac8e first built after run 04; the pictures came out identical. There, 13 of the 104,434 cells reach no named neighbour. The fetcher's cells spread
-over most of the region north-east of the keep-out that the floorplan table gives the assembler, while the assembler's
-own cells lie in the street between the cache columns and along the lower cache channel. Part of the lanes sit east of
-the keep-out, between it and the output sequencer. The regions guide placement and are not fences. The route stage's
-global route of that layout left 2,350 gcells over capacity, by 8,175 tracks in all. They lie in the 80 um street
-between the bank columns, most of them at its crossings with the cache channels, along the cache's east edge where the
-channels open, and in the narrow strips beside the macros at the west and east die edges.
+The pictures now in ``doc/`` were drawn from run 08's final DEF by the script of ``make doc-pictures``. There, 13
+of the 106,292 cells reach no named neighbour. The fetcher's cells spread over most of the region north-east of the
+keep-out that the floorplan table gives the assembler, while the assembler's own cells lie in the street between the
+cache columns and along the lower cache channel. Part of the lanes sit east of the keep-out, between it and the output
+sequencer. The regions guide placement and are not fences. The route stage's global route of that layout left 2,163
+gcells over capacity, by 7,690 tracks in all (release 1.0: 2,350 and 8,175). They lie in the 80 um street between the
+bank columns, most of them at its crossings with the cache channels, along the cache's east edge where the channels
+open, and in the narrow strips beside the macros at the west and east die edges.
 
 .. figure:: placement.png
 
