@@ -275,9 +275,9 @@ sign-off with all 29 checks that apply, and the bench runs named above are among
      - fixed, with the offset restated
      - sign-off electrical and slack; ``make sram-timing``
 
-The rule report's clock-shape count is the one rule miss that remains: 20 shapes of one upper clock net on Metal2 and
-Metal3 in run 07 (1,015 in run 06 under the reading of that time, 97 under the restated one). It is listed in
-``signoff/pending`` with run 07's setup miss of 0.111 ns at the slow corner. No finding of this review rests on either.
+The rule report's clock-shape count is the one rule miss that remains: 32 via landings at clock tree cells' pins in
+run 08 (20 in run 07, 97 in release 1.0 under the same reading). It is listed in ``signoff/pending``. Run 08 passed
+sign-off, with setup +0.150 ns at the slow corner. No finding of this review rests on the count.
 
 The reviewers found sound: the outline arithmetic (6.73 mm2), the macros' fit in their regions, the keep-out position,
 pins per edge, the bank mapping across tile edges, the six-tile bound for a window, the 523-cycle budget, the SRAM read

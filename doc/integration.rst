@@ -251,7 +251,7 @@ clock pin and without the SDC's derates, so the figures are the layout's own. Th
 because their clocks are taken from an earlier branch of the tree on purpose. Skew is the spread of the arrivals in a
 group.
 
-.. list-table:: Clock insertion delay in ns, release layout (run 06)
+.. list-table:: Clock insertion delay in ns, run 08
    :header-rows: 1
 
    * - Corner
@@ -264,66 +264,66 @@ group.
    * - slow
      - ``clk`` flops
      - 14,745
-     - 1.772
-     - 1.936
-     - 2.245
-     - 0.473
+     - 1.484
+     - 1.731
+     - 2.083
+     - 0.599
    * - slow
      - ``clk`` SRAMs
      - 15
-     - 1.031
-     - 1.205
-     - 1.519
-     - 0.488
+     - 0.740
+     - 0.905
+     - 1.015
+     - 0.275
    * - slow
      - ``apb_clk`` flops
      - 418
-     - 0.598
-     - 0.618
-     - 0.633
-     - 0.035
+     - 0.526
+     - 0.535
+     - 0.548
+     - 0.022
    * - typical
      - ``clk`` flops
      - 14,745
-     - 1.156
-     - 1.276
-     - 1.490
-     - 0.334
+     - 0.974
+     - 1.128
+     - 1.427
+     - 0.453
    * - typical
      - ``clk`` SRAMs
      - 15
-     - 0.682
-     - 0.822
-     - 1.045
-     - 0.364
+     - 0.497
+     - 0.635
+     - 0.719
+     - 0.221
    * - typical
      - ``apb_clk`` flops
      - 418
-     - 0.393
-     - 0.403
-     - 0.417
-     - 0.024
+     - 0.345
+     - 0.350
+     - 0.361
+     - 0.016
    * - fast
      - ``clk`` flops
      - 14,745
-     - 0.798
-     - 0.892
-     - 1.049
-     - 0.251
+     - 0.674
+     - 0.780
+     - 1.032
+     - 0.359
    * - fast
      - ``clk`` SRAMs
      - 15
-     - 0.481
-     - 0.596
-     - 0.763
-     - 0.282
+     - 0.359
+     - 0.474
+     - 0.544
+     - 0.186
    * - fast
      - ``apb_clk`` flops
      - 418
-     - 0.273
-     - 0.283
-     - 0.296
-     - 0.023
+     - 0.243
+     - 0.248
+     - 0.257
+     - 0.014
 
 The slow and fast figures rest on the scaled capacitance above and are estimates in the same sense.
 
@@ -397,7 +397,8 @@ name in it matched. Only the two reset ports have no input delay, as in the comm
 
 The timing models were loaded by OpenSTA but not used in a chip-level timing run.
 
-Run 07's ``make signoff`` wrote each corner's SPEF and timing model and ran ``make clock-insertion`` at all three
-corners. The table above is release 1.0's, made when the report held the summary lines alone, and those lines have
-kept their format.
+Run 08's ``make signoff`` wrote each corner's SPEF and timing model and ran ``make clock-insertion`` at all three
+corners, which gave the table above. Against release 1.0 the clock tree of run 08 is distributed by region (plan,
+Clock structure): the mean insertion delay at the slow corner is 1.73 ns (1.94 ns in release 1.0), and the SRAM
+clocks arrive 0.83 ns before the register mean on average.
 

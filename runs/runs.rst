@@ -224,3 +224,59 @@ global router marked as over capacity. DRC counts the detailed router's violatio
      -
      - 0
      - 3,669,254
+   * - 08a
+     - clock regions with fixed roots and a planned trunk (``08_clock_structure.rst``)
+     - route
+     - -2.234
+     -
+     - 0.040
+     - 2,290 gcells
+     - 0
+     -
+   * - 08b
+     - 08a with a 104 um street and the LEF's via resistance
+     - route
+     - -1.088
+     -
+     - -0.138
+     - 2,384 gcells
+     - 0
+     -
+   * - 08c, 08d
+     - region roots left to the tree builder; SRAM branches; tree cells kept out of the street and the keep-out's
+       clearance
+     - clock tree, route (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 08e
+     - 08d at the 80 um street, tree of buffers alone
+     - ECO
+     - 0.275
+     - 0
+     - 0.053
+     - 2,107 gcells
+     - 0
+     -
+   * - 08f
+     - 08e with the channel roots and the banks' SRAM roots at the channels' east mouths (run 08's flow)
+     - route
+     - -0.463
+     - -2.68
+     - 0.059
+     - 2,269 gcells
+     - 0
+     -
+   * - 08
+     - release 1.1 candidate from a fresh clone of 7253363 (sign-off at aac44c5), flow of 08f
+       (``08_clock_structure.rst``)
+     - sign-off, PASS
+     - 0.150
+     - 0
+     - 0.099
+     - 2,269 entries
+     - 0
+     - 1,806,108
