@@ -8,57 +8,63 @@ sg13g2_stdcell library and fifteen single-port SRAMs, for 128 MHz at the slow co
 
 ![layout](doc/layout.png)
 
-The layout of run 07 (commit 8707300): macros, the keep-out in red and the standard cells coloured by unit (legend in
+The layout of run 08 (commit 7253363): macros, the keep-out in red and the standard cells coloured by unit (legend in
 [doc/layout.rst](doc/layout.rst), Pictures).
 
-## Release 1.1 candidate (run 07)
+## Release 1.1 (run 08)
 
-The figures below come from run 07 ([runs/07_release.rst](runs/07_release.rst)): a fresh clone of commit 8707300
-with an empty `build/`, taken by `make signoff` from synthesis to a routed, filled GDS, the hand-off views, one whole
-sign-off run and the project's own scripts. The RTL (frozen at 8fd6c70), the constraints and the outline are those of
-release 1.0. Sign-off ended in **SIGNOFF FAIL**: 27 checks passed, and the slack check failed on setup at the slow
-corner by 0.111 ns at 4 endpoints. The release bars were not run, so **release 1.1 is not cut**, and release 1.0
-(commit ef1c436, run 06, SIGNOFF PASS and release bars passed) stays the released design.
+The figures below come from run 08 ([runs/08_clock_structure.rst](runs/08_clock_structure.rst)): a fresh clone of
+commit 7253363, beside the specification's lock, with an empty `build/`, taken by `make signoff` from synthesis to a
+routed, filled GDS, the hand-off views, one whole sign-off run and the project's own scripts. Before its sign-off the
+clone was moved on to commit aac44c5, whose changes are the pending list, documents and a refactor of the views
+script that gives the same views. The RTL (frozen at 8fd6c70), the constraints and the outline are those of release
+1.0. Run 08 replaces the tool's default clock tree by a structure planned from the floorplan: eight clock regions with
+their roots placed by script, a three-level trunk that keeps out of the street between the bank columns and 20 um off
+the keep-out, and an SRAM branch per region (plan, Clocks and resets, Clock structure). The flow's last timing now
+extracts as sign-off does, and the ECO's trunk jog rounds are gone.
 
-After release 1.0 the rule report's reading of a clock segment was restated ([doc/checks.rst](doc/checks.rst), Rule
-report). The old reading counted every via landing that passed a cell's outline, which depends only on how near the
-cell edge a pin lies. The restated one takes the via stack on one pin as pin access, within the reach that each
-layer's minimum area needs, and still counts every wire on Metal1 to Metal3 beyond it. Release 1.0's layout has 1,015
-clock shapes under the old reading and 97 under the restated one.
+Sign-off ended in **SIGNOFF PASS**: 29 checks passed, with setup +0.150 ns at the slow corner and hold +0.099 ns at
+the fast corner. The project's own checks passed except the rule report, which counts 32 clock shapes on Metal1 to
+Metal3 (release 1.0: 97, run 07: 20, both under the same reading), so the delivery is not accepted on the rule
+report. The release bars were then run on the same build into a folder of their own
+(`signoff run signoff/vp8_inter.toml --release`) and passed: **SIGNOFF PASS**, 30 checks, the run's figures compared
+with the record. **Release 1.1 is cut from run 08** (layout of commit 7253363, figures from the clone at aac44c5),
+with the rule-report row pending and fewer clock shapes than release 1.0; it replaces release 1.0 (ef1c436, run 06).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup **-0.111 ns** (4 endpoints, functional mode, slow corner), hold +0.040 ns | sign-off, run 07 (open) |
-| Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | sign-off bench (test=workload and test=throughput), run 07 |
-| Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12; 105,667 placed | sign-off size and placement, run 07 |
-| Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off goals, run 07 |
-| Utilization at the floorplan | 55% | 54.88% | own check, run 07 |
-| Static IR drop, current density | at most 3% per rail, LEF DC limits | 0.14%; worst segment 15.7% of its limit | sign-off and own check, run 07 |
-| Router and antenna violations, DRC, LVS | none | none | sign-off, run 07 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | none over | sign-off, run 07 |
-| Rule report | four counts of zero | clock shapes on Metal1 to Metal3 **20** (restated reading); unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 07 (open) |
-| Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 07 |
-| Hand-off abstract | reserved strips and keep-out open, clock pins on Metal4 | passed | own check, run 07 |
-| Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.5% and 98.8%; 100% of both; 24 of 24 | sign-off, run 07 |
-| Equivalence of the final netlist, sign-off | proved | proved equal to the synthesized netlist. Against the RTL, 48,732 of 49,947 compare points proved and the other 1,215 (the lanes' product registers) matched only over 20,000 random cycles | sign-off equiv and rtl checks, run 07 |
-| Equivalence to the RTL, full proof | proved | proved for the synthesized netlist and for run 07's routed and final databases | own check `make equivalence` ([tools/README.rst](tools/README.rst), Equivalence), on run 07's databases |
-| Power on the workload | no limit | 106.5 mW | sign-off, run 07 |
+| Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup +0.150 ns, hold +0.099 ns (fast corner) | sign-off, run 08 |
+| Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | sign-off bench (test=workload and test=throughput), run 08 |
+| Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12; 106,301 placed | sign-off size and placement, run 08 |
+| Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off goals, run 08 |
+| Utilization at the floorplan | 55% | 54.88% | own check, run 08 |
+| Static IR drop, current density | at most 3% per rail, LEF DC limits | 0.07%; worst segment 14.2% of its limit | sign-off and own check, run 08 |
+| Router and antenna violations, DRC, LVS | none | none | sign-off, run 08 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | none over | sign-off, run 08 |
+| Clock tree | insertion delay at most 2.0 ns, register skew at most 0.40 ns (plan, Clock structure) | latency 1.81 ns, skew 0.60 ns (sign-off); SRAM clocks 0.72 to 0.99 ns early | sign-off and `make clock-insertion`, run 08 (skew open) |
+| Rule report | four counts of zero | clock shapes on Metal1 to Metal3 **32**, all pin landings; unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 08 (open) |
+| Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 08 |
+| Hand-off abstract | reserved strips and keep-out open, clock pins on Metal4 | passed | own check, run 08 |
+| Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.5% and 98.8%; 100% of both; 24 of 24 | sign-off, run 08 |
+| Equivalence of the final netlist, sign-off | proved | passed (equiv and rtl checks) | sign-off, run 08 |
+| Equivalence to the RTL, full proof | proved | proved on run 07's routed and final databases; not run by hand on run 08's (CI runs `make equivalence` on its own build) | own check `make equivalence` ([tools/README.rst](tools/README.rst), Equivalence) |
+| Power on the workload | no limit | 105.7 mW (clock 14.1 mW) | sign-off, run 08 |
 
-Closed: the restated clock-segment reading with its two new failing self-test cases, the clock ports on Metal4 (with
-the floorplan and abstract checks that hold them there), the full-size RTL, bench, model and constraints of both
-modes, the flow to GDS with its ECO stage and hand-off views, drop, DRC, LVS, the clock fanout, the reserved-track
-spacing, the SRAM clock offset (restated in the plan) and every finding of the design review.
+Closed: sign-off's setup at the slow corner (+0.150 ns, from -0.111 ns in run 07), the flow's last timing set up as
+sign-off's (setup read 0.074 ns below sign-off's, hold within 1 ps), the clock structure planned from the floorplan
+(no net above the region roots in the street or within 20 um of the keep-out), the reviewed plan (C1 to C13 in the
+design review), the trunk jog rounds removed, and everything closed in release 1.0.
 
-Open, both in `signoff/pending`:
+Open:
 
-- Setup at the slow corner, -0.111 ns. The failing paths start below a clock gate whose feed net,
-  `clknet_3_1__f_clk`, the ECO's trunk rounds moved through the street between the bank columns. The layout of the
-  same flow without those rounds (trial 07a) passed sign-off's parasitics and slack checks with +0.089 ns, but has 41
-  clock shapes and has not had a whole sign-off run.
-- The rule report's clock shapes, 20 on that one net, in the street between the bank columns. Padding the clock tree
-  cells, holding vias inside their pins and routing trunk jogs again inside windows took release 1.0's 97 down to 20;
-  the trials that went further traded the jogs against shapes beside the reserved strips
-  ([runs/07_release.rst](runs/07_release.rst)).
+- The rule report's clock shapes, 32, in `signoff/pending`. All are via landings at clock tree cells' pins that
+  reach beyond the minimum-area landing, most at the dense group of output-sequencer clock gates near x 2,700 um,
+  y 1,250 um; none is a trunk wire away from a pin. Release 1.0 had 97 under the same reading, run 07 20. The structure
+  and two further changes to it did not clear them ([runs/08_clock_structure.rst](runs/08_clock_structure.rst)).
+- The clock skew budget of the plan (0.40 ns): sign-off reads 0.60 ns, set by the assembler's `bank_data` flops
+  behind a gate in the channel against the descriptor FIFO in the lane field. Setup and hold pass with it.
+- Clock gates whose registers span regions (the filter lanes') keep one gate, so 13 nets of their trees pass within
+  20 um of the keep-out. Cloning them per region is left open.
 
 ## Documents
 
