@@ -161,7 +161,6 @@ dict for {region pins} $region_pins {
   set buffer [insert_buffer -buffer_cell $root_master -load_pins [get_pins $pins] \
     -location [dict get $roots $region] -buffer_name clkroot_$region -net_name clk_$region]
   dict set root_cells $region $buffer
-  dict set root_nets $region [[[$block findInst [get_name $buffer]] findITerm X] getNet]
   puts [format "clock structure: region %s, %d sinks, root at %.1f %.1f" $region [llength $pins] {*}[dict get $roots $region]]
 }
 
