@@ -3,7 +3,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set def_file [expr {[info exists ::env(RULE_DEF)] ? $::env(RULE_DEF) : ""}]
 set clock_ports {clk apb_clk}
 set liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set shown 5
+# offenders printed for each count; RULE_SHOWN=all prints every one
+set shown [expr {[info exists ::env(RULE_SHOWN)] ? $::env(RULE_SHOWN) : 5}]
+if {$shown eq "all"} {
+  set shown 1000000000
+}
 
 proc verdict {text code} {
   puts "rule report: $text"
