@@ -14,7 +14,7 @@ FAST_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_fast_1p32V_m55C.lib)
 TYPICAL_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_typ_1p20V_25C.lib)
 FLOW_COMMON := flow/setup.tcl flow/geometry.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 
-.PHONY: test all synth floorplan place picture check early cts route eco final gds handoff lef clock-insertion doc-pictures signoff clean force
+.PHONY: test all synth floorplan place picture check early cts route eco final gds landing handoff lef clock-insertion doc-pictures signoff clean force
 
 all: place
 
@@ -109,6 +109,30 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ > $(BUILD)/stream.log 2>&1
 
+# landing ECO on the release layout, release 1.2
+# The ECO routes the clock pin landings that the rule report counts on the
+# final layout again, while every other net holds still. The hand-off views,
+# the ECO's sign-off and the own checks read its layout.
+RELEASE := landing
+LANDING_SCRIPTS := flow/landing_eco.sh flow/landing_def.py flow/landing_route.tcl flow/landing_eco.tcl \
+	flow/reserved_eco.tcl flow/final_timing.tcl scripts/rule_report.tcl
+
+$(BUILD)/landing.sum: $(BUILD)/final.odb force
+	$(call input_sum,$(BUILD)/final.def $(FLOW_COMMON) $(LANDING_SCRIPTS) $(ROUTE_HOOK))
+
+# The rounds were judged at four threads, and the router repeats its result
+# only at a fixed count.
+$(BUILD)/landing.odb: private override THREADS = 4
+$(BUILD)/landing.odb: $(BUILD)/landing.sum
+	LAYOUT="$(LAYOUT)" CHECK_TCL="$(CHECK_TCL)" flow/landing_eco.sh > $(BUILD)/landing_eco.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/landing_eco.log; exit 1; }
+	@grep '^landing eco: ' $(BUILD)/landing_eco.log
+
+$(BUILD)/landing.gds: $(BUILD)/landing.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/landing.def -rd gds_file=$@ > $(BUILD)/landing_stream.log 2>&1
+
+landing: $(BUILD)/landing.gds
+
 $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
@@ -144,27 +168,27 @@ $(VIEWS)/$(DESIGN).func.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.odb $(VIEWS)/$(DESIGN).func.sdc $(SRAM_VIEWS) $(FAST_VIEWS) $(TYPICAL_VIEWS) $(VIEW_SCRIPTS)
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/$(RELEASE).odb $(VIEWS)/$(DESIGN).func.sdc $(SRAM_VIEWS) $(FAST_VIEWS) $(TYPICAL_VIEWS) $(VIEW_SCRIPTS)
 	@mkdir -p $(HANDOFF) $(VIEWS)
-	VIEW=timing VIEW_CORNER=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null
+	VIEW=timing VIEW_CORNER=$* VIEW_LAYOUT=$(RELEASE) $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null
 
 # The hand-off SDC is written with every helper resolved on the layout, so it
 # needs no file outside the hand-off. One that sources a file or names an
 # absolute path fails here.
-$(HANDOFF)/$(DESIGN).%.sdc: $(BUILD)/final.odb constraints/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN)_slow.spef $(SRAM_VIEWS) $(VIEW_SCRIPTS)
-	VIEW=constraints VIEW_MODE=$* $(LAYOUT) -log $(VIEWS)/$*.sdc.log flow/views.tcl > /dev/null
+$(HANDOFF)/$(DESIGN).%.sdc: $(BUILD)/$(RELEASE).odb constraints/$(DESIGN).%.sdc $(HANDOFF)/$(DESIGN)_slow.spef $(SRAM_VIEWS) $(VIEW_SCRIPTS)
+	VIEW=constraints VIEW_MODE=$* VIEW_LAYOUT=$(RELEASE) $(LAYOUT) -log $(VIEWS)/$*.sdc.log flow/views.tcl > /dev/null
 	@if grep -n -E '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"])/[[:alnum:]_.-]+/' $@; then \
 	  echo "$@ names a file outside the hand-off"; rm -f $@; exit 1; fi
 
-$(VIEWS)/$(DESIGN).bloated.lef $(VIEWS)/clearances.txt $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.odb $(VIEW_SCRIPTS)
+$(VIEWS)/$(DESIGN).bloated.lef $(VIEWS)/clearances.txt $(HANDOFF)/$(DESIGN).v &: $(BUILD)/$(RELEASE).odb $(VIEW_SCRIPTS)
 	@mkdir -p $(HANDOFF) $(VIEWS)
-	VIEW=abstract $(LAYOUT) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null
+	VIEW=abstract VIEW_LAYOUT=$(RELEASE) $(LAYOUT) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null
 
 # the abstract with the reserved Metal5 strips and the keep-out opened
 $(HANDOFF)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).bloated.lef $(VIEWS)/clearances.txt flow/abstract_lef.py
 	python3 flow/abstract_lef.py $(VIEWS)/$(DESIGN).bloated.lef $(VIEWS)/clearances.txt $@
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/$(RELEASE).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -193,8 +217,10 @@ include tools/rules.mk
 # SIGNOFF_FLAGS=--record appends the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff signoff/$(DESIGN).sources.toml
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
+# Sign-off judges the released layout, the landing ECO's, with its frozen
+# check against the final layout.
+signoff: final landing handoff signoff/$(DESIGN).sources.toml
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k $(CHECKS) || status=1; \
 	exit $$status
 

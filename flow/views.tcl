@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/geometry.tcl
 
-read_db $build/final.odb
+read_db $build/$::env(VIEW_LAYOUT).odb
 set handoff $build/handoff
 set views $build/views
 set block [ord::get_db_block]

@@ -1,14 +1,14 @@
 # own checks beside sign-off, one target each
 CHECKS_BUILD ?= build/checks
-RULE_DEF ?= build/vp8_inter/final.def
-CURRENT_DEF ?= build/vp8_inter/final.def
-CURRENT_TABLES ?= build/signoff/vp8_inter/ir/VDD.current.csv build/signoff/vp8_inter/ir/VSS.current.csv
-SCAN_LAYOUT ?= build/vp8_inter/final.def
+RULE_DEF ?= build/vp8_inter/$(RELEASE).def
+CURRENT_DEF ?= build/vp8_inter/$(RELEASE).def
+CURRENT_TABLES ?= build/signoff/vp8_inter_eco/ir/VDD.current.csv build/signoff/vp8_inter_eco/ir/VSS.current.csv
+SCAN_LAYOUT ?= build/vp8_inter/$(RELEASE).def
 RESET_NETLIST ?= build/vp8_inter/synth.v
 FLOORPLAN_DEF ?= build/vp8_inter/floorplan.def
 PLACED_DEF ?= build/vp8_inter/placed.def
 ABSTRACT_LEF ?= build/vp8_inter/handoff/vp8_inter.lef
-ABSTRACT_DEF ?= build/vp8_inter/final.def
+ABSTRACT_DEF ?= build/vp8_inter/$(RELEASE).def
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 CHECK_TCL = openroad -exit -no_init -no_splash
@@ -55,7 +55,7 @@ checks-selftest:
 
 # upper clock nets by level: span, length by layer, and any wire in the street
 # or near the keep-out (a report, not a check)
-CLOCK_NETS_ODB ?= build/vp8_inter/final.odb
+CLOCK_NETS_ODB ?= build/vp8_inter/$(RELEASE).odb
 
 clock-nets:
 	@mkdir -p $(CHECKS_BUILD)
@@ -64,7 +64,7 @@ clock-nets:
 
 # SRAM clock offset and slack into and out of the SRAM pins, on sign-off's
 # layout and parasitics, for each mode and corner (a report, not a check)
-SIGNOFF_OUT ?= build/signoff/vp8_inter
+SIGNOFF_OUT ?= build/signoff/vp8_inter_eco
 
 sram-timing:
 	@for mode in func shift; do for corner in slow typical fast; do \
@@ -72,3 +72,17 @@ sram-timing:
 	    > $(CHECKS_BUILD)/sram_timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep '^sram timing:' $(CHECKS_BUILD)/sram_timing_$${mode}_$$corner.log; \
 	done; done; exit $${status:-0}
+
+# each clock shape that the rule report counts, with its via stack, what
+# blocks a straight stack on its pin and its cause (a report, not a check);
+# the rule report must list every shape, as make rule-report RULE_SHOWN=all does
+CLOCK_LANDINGS_ODB ?= build/vp8_inter/final.odb
+CLOCK_LANDINGS_REPORT ?= $(CHECKS_BUILD)/rule_report.log
+
+.PHONY: clock-landings
+
+clock-landings:
+	@mkdir -p $(CHECKS_BUILD)
+	CLOCK_LANDINGS_ODB=$(CLOCK_LANDINGS_ODB) CLOCK_LANDINGS_REPORT=$(CLOCK_LANDINGS_REPORT) $(LAYOUT) scripts/clock_landings.tcl \
+	  > $(CHECKS_BUILD)/clock_landings.txt 2>&1; \
+	  status=$$?; sed -n -e '/^shape  net/,$$p' -e '/^clock landings: FAIL/p' $(CHECKS_BUILD)/clock_landings.txt; exit $$status

@@ -46,8 +46,10 @@ step signoff_function signoff run signoff/vp8_inter.toml --only lock,design,benc
 
 # flow at full size through detailed routing
 step flow make THREADS="$threads" final
-step abstract make THREADS="$threads" lef
-step abstract_check make abstract-check
+# The abstract is taken from the final layout: the landing ECO after it
+# changes signal wires alone and runs outside CI.
+step abstract make THREADS="$threads" RELEASE=final lef
+step abstract_check make RELEASE=final abstract-check
 step floorplan_check make THREADS="$threads" check
 step early make THREADS="$threads" early
 step signoff_layout signoff run signoff/vp8_inter.toml --only placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack --out build/signoff/ci-layout
