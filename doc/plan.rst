@@ -515,7 +515,7 @@ street is still the global route's tightest place. In run 07 its busiest row nee
 free (the global router's capacity on the 0.48 um track grid, after its reserve and the blockages), most of them
 channel data and the assembler's own nets, and fewer than 4% of its Metal4 length was clock. The street can only be
 widened by moving the east column east, since the west column stands at the die's edge. A street of 104 um was tried
-in the flow of run 08 (trial 08c in the run record): the placer filled the wider street with more of the
+in the flow of run 08 (trial 08b in the run record): the placer filled the wider street with more of the
 assembler's cells, so the vertical overflow there only fell from 4,981 to 4,581 tracks, while the east window-buffer
 SRAM then overhung the keep-out by 93 um instead of 69 um. The 13 um gap between the two then carried the clock nets
 that pass north of the keep-out, and 341 clock shapes on Metal2 and Metal3 lay in the keep-out's ring after routing.
