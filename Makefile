@@ -14,7 +14,7 @@ FAST_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_fast_1p32V_m55C.lib)
 TYPICAL_VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_typ_1p20V_25C.lib)
 FLOW_COMMON := flow/setup.tcl flow/geometry.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 
-.PHONY: test all synth floorplan place picture check early cts route eco final gds landing handoff lef clock-insertion doc-pictures signoff clean force
+.PHONY: test all synth floorplan place picture check early cts route eco final gds landing landing-picture handoff lef clock-insertion doc-pictures signoff clean force
 
 all: place
 
@@ -149,6 +149,16 @@ doc/congestion.png: $(BUILD)/final.odb flow/picture_units.py
 	openroad -python -exit -no_splash flow/picture_units.py $(BUILD)/final.def $@ 2.5 $(BUILD)/congestion.rpt > $(BUILD)/congestion_picture.log 2>&1
 
 doc-pictures: doc/layout.png doc/placement.png doc/congestion.png
+
+# a landing of the largest group that the rule report counts on the final
+# layout: the clock net, the trunk over its pin and the jog, 10 x 8 um
+runs/09_landings.png: $(BUILD)/final.odb scripts/landing_picture.tcl
+	QT_QPA_PLATFORM=offscreen LANDING_DEF=$(BUILD)/final.def LANDING_PICTURE=$@ \
+	  LANDING_AREA="2742.5 1471.9 2752.5 1479.9" LANDING_NET=clknet_0__001148_ LANDING_BLOCKER=clknet_0__001146_ \
+	  LANDING_RULERS="2746.95 1476.5 2748.0 1476.5 2747.04 1474.2 2747.04 1477.98" \
+	  openroad -gui -exit -no_init -no_splash scripts/landing_picture.tcl > $(BUILD)/landing_picture.log 2>&1
+
+landing-picture: runs/09_landings.png
 
 final: $(BUILD)/final.gds $(BUILD)/final.png
 gds: $(BUILD)/final.gds
