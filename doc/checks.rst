@@ -8,7 +8,8 @@ that stops with an error count as a miss.
 
 ``scripts/checks.mk`` gives one make target to each check and lists them in ``CHECKS``, which ``make signoff`` runs
 after sign-off. Each input is a make variable, so a check can be pointed at another file (for example
-``make rule-report RULE_DEF=build/vp8_inter/route.def``). Logs go to ``build/checks``.
+``make rule-report RULE_DEF=build/vp8_inter/route.def``). The layout inputs default to the released layout, the
+landing ECO's (``RELEASE`` in the Makefile, ``landing``). Logs go to ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +20,16 @@ after sign-off. Each input is a make variable, so a check can be pointed at anot
      - Limit
    * - ``rule-report``
      - ``scripts/rule_report.tcl``
-     - ``RULE_DEF``, ``build/vp8_inter/final.def``
+     - ``RULE_DEF``, ``build/vp8_inter/landing.def``
      - each of four counts is zero
    * - ``current-density``
      - ``scripts/current_density.py``
-     - ``CURRENT_DEF``, ``build/vp8_inter/final.def``, and ``CURRENT_TABLES``, sign-off's ``ir/VDD.current.csv``
-       and ``ir/VSS.current.csv`` under ``build/signoff/vp8_inter``
+     - ``CURRENT_DEF``, ``build/vp8_inter/landing.def``, and ``CURRENT_TABLES``, sign-off's ``ir/VDD.current.csv``
+       and ``ir/VSS.current.csv`` under ``build/signoff/vp8_inter_eco``
      - technology LEF's DC current density on every grid segment and via
    * - ``scan-flush``
      - ``scripts/scan_flush.tcl``, ``scripts/scan_flush.sv``
-     - ``SCAN_LAYOUT``, ``build/vp8_inter/final.def`` (a DEF or a netlist)
+     - ``SCAN_LAYOUT``, ``build/vp8_inter/landing.def`` (a DEF or a netlist)
      - every bit of the pattern appears at ``scan_out`` after exactly the chain's length
    * - ``reset-check``
      - ``scripts/reset_x_check.sv``
@@ -50,6 +51,14 @@ with. The two simulations run in the simulator named in ``tools/README.rst`` thr
 
 The abstract check is described with the hand-off views in the integration chapter.
 
+``make clock-landings`` is a report beside the checks. ``scripts/clock_landings.tcl`` reads a routed database
+(``CLOCK_LANDINGS_ODB``, ``build/vp8_inter/final.odb``) and the rule report's output with every offender listed
+(``CLOCK_LANDINGS_REPORT``; ``make rule-report RULE_SHOWN=all`` writes it to ``build/checks/rule_report.log``). For
+each counted landing it prints the net and its level in the tree, the cell and pin, the via stack, how far the shape
+reaches beyond its cut and the cell outline, what blocks a straight stack on the pin, the free landings within the
+rule, and a cause. It fails when it cannot read its inputs, when the report lists only some shapes, or when a shape
+cannot be matched to a net and pin.
+
 ``make sram-timing`` is a report beside the checks. ``scripts/sram_timing.tcl`` reads sign-off's layout and
 parasitics, and prints for each mode and corner each SRAM clock's lead over the mean register clock arrival and the
 worst setup and hold slack into and out of the SRAM pins. It has no limit of its own and fails only when it cannot run.
@@ -58,7 +67,8 @@ Rule report
 -----------
 
 The rule report reads the routed DEF and counts four kinds of offenders. Each count must be zero, as the specification
-requires in its deliverables. The first five offenders of each kind are printed with their coordinates.
+requires in its deliverables. The first five offenders of each kind are printed with their coordinates, or every one
+with ``RULE_SHOWN=all``, as the landing ECO reads them.
 
 .. list-table::
    :header-rows: 1

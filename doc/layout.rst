@@ -418,13 +418,45 @@ Last, the stage lists every clock net that drives more than eight pins (antenna 
 electrical check holds clocks to Liberty's fanout limit of 8. ``make final`` copies the result to ``final.odb`` and
 ``final.def`` and streams the GDS.
 
+Landing ECO
+-----------
+
+Release 1.2 is a metal-only ECO on release 1.1's routed layout, which ``make`` rebuilds with the flow unchanged. It
+mends the clock landings that the rule report counts: a via stack on a clock tree cell's pin whose Metal1 to Metal3
+wiring reaches beyond the minimum-area landing of one cut. Most are a Via2 on the pin and a Via3 one or more Metal4
+steps away, joined by a Metal3 jog, because the Metal4 over the pin is taken within double spacing, mostly by another
+trunk passing over the cell or by the same cell's other stack (``make clock-landings`` gives the cause of each).
+
+``flow/landing_eco.sh`` runs up to four rounds. Each round reads the last rule report, which prints every offender
+(``RULE_SHOWN=all``), and routes again every net that it names. ``flow/landing_def.py`` writes a scratch DEF in which
+those nets have no wiring and every other signal net is a special net whose wires, vias and patches are fixed shapes,
+so the router cannot move them. ``flow/landing_route.tcl`` reads it and lays a routing obstruction on the counted
+shape's layer beside each landing counted so far: on the side where the shape leaves its pin, from where a
+minimum-area landing on a cut at the pin's edge would end plus the spacing, 2 um long and across the pin. Other counted
+shapes get an obstruction over the shape, and trunk wires near a reserved strip get the reserved ECO's window. The
+router then routes the listed nets alone, and a violation between a routed net and other wiring stops the stage (those
+among the fixed shapes belong to the scratch layout, and those against an obstruction go with it). The routed nets'
+wiring is spliced into the layout, which the rule report reads for the next round.
+
+``flow/landing_eco.tcl`` reads the spliced layout in a new session. The detailed router must find nothing to mend on it
+(it then moves no wire) and no antenna violation may be left, or the stage stops. The layout is saved as
+``landing.odb`` and ``landing.def`` and timed as the route stage's last timing. The rounds run at four threads
+whatever ``THREADS`` is, because the router repeats its result only at a fixed thread count.
+
+``signoff/vp8_inter_eco.toml`` signs the ECO off with the same limits and sources as the release configuration, which
+share ``signoff/vp8_inter.design.toml``. Its frozen table starts from ``final.def`` and keeps the ports, netlist, clock
+tree, placement, base layers, pins, pin order and outline, and the wires and vias on TopMetal1 and TopMetal2. Its goals
+allow no cell added, removed, resized or moved, and at most 26 nets routed again, the nets that carry release 1.1's
+32 counted shapes.
+
 GDS
 ---
 
 ``flow/stream.py`` runs in KLayout. It reads ``final.def`` with the technology, cell and SRAM LEF files and the
 platform's layer map, and takes every cell's layout from the kit's GDS files, so LEF geometry only places them. Pins
 go to datatype 2 and their labels to datatype 25, as the layer map gives. The script fails if the DEF gives more than
-one top cell or a placed cell has no layout.
+one top cell or a placed cell has no layout. ``make landing`` streams ``landing.def`` the same way into
+``landing.gds``.
 
 Pictures
 --------
@@ -497,7 +529,8 @@ open, and in the narrow strips beside the macros at the west and east die edges.
 Hand-off views
 --------------
 
-``make handoff`` writes the following into ``build/vp8_inter/handoff/``:
+``make handoff`` writes the following into ``build/vp8_inter/handoff/``, from the landing ECO's layout
+(``RELEASE`` in the Makefile names it):
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +562,7 @@ The static drop is computed with the supply fed where the chip's TopMetal2 strap
 The chip's straps are assumed horizontal, one of each net every 100 um, VDD first at 25 um above the die's lower edge
 and VSS 50 um above each VDD strap. ``flow/power_sources.tcl`` lists each crossing of a strap with a TopMetal1 strap of
 the same net in ``signoff/vp8_inter.sources.toml``, which ``make`` rewrites from the final layout and which
-``signoff/vp8_inter.toml`` includes.
+``signoff/vp8_inter.toml`` and ``signoff/vp8_inter_eco.toml`` include. The landing ECO leaves the grid as it is.
 
 Checks
 ------
