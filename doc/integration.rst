@@ -3,8 +3,10 @@ Integration notes
 
 ``vp8_inter`` is delivered as a hardened block of 2899.68 x 2237.76 um on IHP SG13G2. Its signals use Metal1 to
 Metal5, its power grid ends in vertical TopMetal1 straps that are its supply pins, and TopMetal2 is left to the chip.
-``make handoff`` writes the views below from the final layout into ``build/vp8_inter/handoff``. The figures in this
-chapter come from run 04, the layout of commit 0598ee1, unless a table says otherwise.
+``make handoff`` writes the views below into ``build/vp8_inter/handoff`` from the released layout that the Makefile
+names (``RELEASE``): from release 1.1's final layout at its commit (7253363), and from the landing ECO's layout, which
+differs from it in the wiring of 26 clock nets alone, from run 09 on. The landing ECO is not a release yet (README).
+The figures in this chapter come from run 04, the layout of commit 0598ee1, unless a table says otherwise.
 
 Hand-off views
 --------------
@@ -400,5 +402,7 @@ The timing models were loaded by OpenSTA but not used in a chip-level timing run
 Run 08's ``make signoff`` wrote each corner's SPEF and timing model and ran ``make clock-insertion`` at all three
 corners, which gave the table above. Against release 1.0 the clock tree of run 08 is distributed by region (plan,
 Clock structure): the mean insertion delay at the slow corner is 1.73 ns (1.94 ns in release 1.0), and the SRAM
-clocks arrive 0.83 ns before the register mean on average.
+clocks arrive 0.83 ns before the register mean on average. On the landing ECO's layout (run 09) ``make
+clock-insertion`` at the slow corner gives registers of ``clk`` from 1.490 to 2.083 ns (mean 1.732 ns, skew 0.593 ns)
+and the SRAM clocks from 0.740 to 1.015 ns, within 6 ps of run 08.
 

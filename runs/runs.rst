@@ -280,3 +280,13 @@ global router marked as over capacity. DRC counts the detailed router's violatio
      - 2,269 entries
      - 0
      - 1,806,108
+   * - 09
+     - landing ECO on release 1.1's layout (rebuilt byte for byte from e07914e), 26 nets routed again around every
+       other net held (``09_landing_eco.rst``)
+     - sign-off, OPEN (rerouted-net goal, rule report 5)
+     - 0.150
+     - 0
+     - 0.099
+     - 2,269 entries
+     - 0
+     - 1,806,108
