@@ -103,8 +103,10 @@ wrote 9.6 um of five neighbouring trunk nets as TAPER at 7 places (DRT-9920), wh
 within their double spacing: ``clk_channel_high22777``, ``clknet_0__001137_``, ``clknet_0__001140_``,
 ``clknet_0__001151_`` and ``clknet_5_2__f_clk_east22780``. Release 1.1 has no such place. The scratch layout holds the
 other nets as fixed shapes without their non-default spacing, so the router did not keep double spacing to a held
-trunk. The frozen check therefore counts 31 nets rerouted against the goal of 26. Modelling it (a held trunk wire on
-Metal4 and Metal5 grown by one spacing) is the next change of the ECO; it was not finished in this run.
+trunk. The frozen check therefore counts 31 nets rerouted against the goal of 26. A trial that modelled it, each held
+trunk wire on Metal4 and Metal5 grown by one spacing in the scratch layout, left 49 clock shapes and 6 reserved-track
+shapes after its first round and 77 clock shapes after its second, and was stopped: with the trunks' double spacing
+held, the routed landings have even less room. The ECO as committed does not model it.
 
 Sign-off
 --------

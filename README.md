@@ -11,25 +11,23 @@ sg13g2_stdcell library and fifteen single-port SRAMs, for 128 MHz at the slow co
 The layout of run 08 (commit 7253363): macros, the keep-out in red and the standard cells coloured by unit (legend in
 [doc/layout.rst](doc/layout.rst), Pictures).
 
-## Release 1.1 (run 08)
+## Release 1.1 (run 08) stays the released design
 
-The figures below come from run 08 ([runs/08_clock_structure.rst](runs/08_clock_structure.rst)): a fresh clone of
-commit 7253363, beside the specification's lock, with an empty `build/`, taken by `make signoff` from synthesis to a
-routed, filled GDS, the hand-off views, one whole sign-off run and the project's own scripts. Before its sign-off the
-clone was moved on to commit aac44c5, whose changes are the pending list, documents and a refactor of the views
-script that gives the same views. The RTL (frozen at 8fd6c70), the constraints and the outline are those of release
-1.0. Run 08 replaces the tool's default clock tree by a structure planned from the floorplan: eight clock regions with
-their roots placed by script, a three-level trunk that keeps out of the street between the bank columns and 20 um off
-the keep-out, and an SRAM branch per region (plan, Clocks and resets, Clock structure). The flow's last timing now
-extracts as sign-off does, and the ECO's trunk jog rounds are gone.
+Release 1.1 is cut from run 08 ([runs/08_clock_structure.rst](runs/08_clock_structure.rst)): a fresh clone of commit
+7253363, beside the specification's lock, with an empty `build/`, taken by `make signoff` from synthesis to a routed,
+filled GDS, the hand-off views, one whole sign-off run and the project's own scripts (sign-off at aac44c5, whose
+changes are the pending list, documents and a refactor of the views script that gives the same views). The table
+below gives its figures. Sign-off ended in **SIGNOFF PASS** (29 checks) and the release bars passed (30 checks), but
+its rule report counts 32 clock shapes on Metal1 to Metal3, so the delivery is not accepted on the rule report.
 
-Sign-off ended in **SIGNOFF PASS**: 29 checks passed, with setup +0.150 ns at the slow corner and hold +0.099 ns at
-the fast corner. The project's own checks passed except the rule report, which counts 32 clock shapes on Metal1 to
-Metal3 (release 1.0: 97, run 07: 20, both under the same reading), so the delivery is not accepted on the rule
-report. The release bars were then run on the same build into a folder of their own
-(`signoff run signoff/vp8_inter.toml --release`) and passed: **SIGNOFF PASS**, 30 checks, the run's figures compared
-with the record. **Release 1.1 is cut from run 08** (layout of commit 7253363, figures from the clone at aac44c5),
-with the rule-report row pending and fewer clock shapes than release 1.0; it replaces release 1.0 (ef1c436, run 06).
+The landing ECO of run 09 ([runs/09_landing_eco.rst](runs/09_landing_eco.rst), commit 3fe8902) is a candidate for
+release 1.2 and is **not cut**. `make` rebuilds release 1.1's layout byte for byte and then routes the 26 nets that
+carry its counted landings again, holding every other net. It brings the rule report from 32 clock shapes to **5**,
+with no cell added, removed, resized or moved, setup +0.150 ns and hold +0.099 ns at sign-off, and no router, antenna,
+DRC or LVS fault. Sign-off of the ECO's configuration misses one goal: 31 nets rerouted against 26, because the router
+wrote 9.6 um of five neighbouring trunk nets as TAPER at 7 places where a routed landing came within their double
+spacing, which release 1.1 does not have. With that and the rule report open the release bars cannot pass, so they
+were not run, and `make handoff` at this commit gives the candidate's views, not the release's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +40,7 @@ with the rule-report row pending and fewer clock shapes than release 1.0; it rep
 | Router and antenna violations, DRC, LVS | none | none | sign-off, run 08 |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | none over | sign-off, run 08 |
 | Clock tree | insertion delay at most 2.0 ns, register skew at most 0.40 ns (plan, Clock structure) | latency 1.81 ns, skew 0.60 ns (sign-off); SRAM clocks 0.72 to 0.99 ns early | sign-off and `make clock-insertion`, run 08 (skew open) |
-| Rule report | four counts of zero | clock shapes on Metal1 to Metal3 **32**, all pin landings; unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 08 (open) |
+| Rule report | four counts of zero | clock shapes on Metal1 to Metal3 **32**, all pin landings; unpadded cells 0; reserved-track shapes 0; keep-out objects 0 | own check, run 08 (open); 5 after the landing ECO, run 09 |
 | Scan flush, four-state reset check | every chain, no unknown control output | 16 chains, 15,163 flops; passed | own checks, run 08 |
 | Hand-off abstract | reserved strips and keep-out open, clock pins on Metal4 | passed | own check, run 08 |
 | Bench, coverage, mutants, gate simulation | every run; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.5% and 98.8%; 100% of both; 24 of 24 | sign-off, run 08 |
@@ -53,14 +51,18 @@ with the rule-report row pending and fewer clock shapes than release 1.0; it rep
 Closed: sign-off's setup at the slow corner (+0.150 ns, from -0.111 ns in run 07), the flow's last timing set up as
 sign-off's (setup read 0.074 ns below sign-off's, hold within 1 ps), the clock structure planned from the floorplan
 (no net above the region roots in the street or within 20 um of the keep-out), the reviewed plan (C1 to C13 in the
-design review), the trunk jog rounds removed, and everything closed in release 1.0.
+design review), and the cause of each of release 1.1's 32 counted landings (`make clock-landings`: every one can be
+cleared by routing alone, 6 of them only if a neighbouring wire moves).
 
 Open:
 
-- The rule report's clock shapes, 32, in `signoff/pending`. All are via landings at clock tree cells' pins that
-  reach beyond the minimum-area landing, most at the dense group of output-sequencer clock gates near x 2,700 um,
-  y 1,250 um; none is a trunk wire away from a pin. Release 1.0 had 97 under the same reading, run 07 20. The structure
-  and two further changes to it did not clear them ([runs/08_clock_structure.rst](runs/08_clock_structure.rst)).
+- The rule report's clock shapes: 32 in release 1.1, 5 after the landing ECO, on two nets (`signoff/pending`). One
+  needs the signal wire over its pin routed again as well; the other lies in the output-sequencer cluster beside a
+  reserved Metal5 strip.
+- The landing ECO's rerouted nets, 31 against the goal of 26 (`signoff/pending`): its scratch layout holds the other
+  nets without their double spacing, so the final check writes 9.6 um of five trunk nets as TAPER at 7 places. Holding
+  the trunks with their spacing was tried and left far more landings (77 after two rounds), so release 1.2 needs the
+  blocking trunks routed with the landings, or the cells moved, as a further step.
 - The clock skew budget of the plan (0.40 ns): sign-off reads 0.60 ns, set by the assembler's `bank_data` flops
   behind a gate in the channel against the descriptor FIFO in the lane field. Setup and hold pass with it.
 - Clock gates whose registers span regions (the filter lanes') keep one gate, so 13 nets of their trees pass within
@@ -89,8 +91,10 @@ platform in `$FLOW_HOME`. `build/` holds every result and can be deleted.
 |---|---|
 | `make test` | what CI runs: the unit benches, the model's self-test, the own checks' self-test, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the abstract and its check, the early sign-off, the floorplan check, sign-off's layout and timing checks and the equivalence check |
 | `tools/bench.sh verilator` | the twelve top-level bench runs in Verilator (for the four-state simulator see [tools/README.rst](tools/README.rst)) |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to a stage |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
-| `make signoff` | the whole sign-off run and the project's own scripts (`SIGNOFF_FLAGS=--record` appends the figures to `runs/signoff.csv`) |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow up to a stage; `final` is release 1.1's layout |
+| `make landing` | the landing ECO on the final layout, to `landing.odb`, `landing.def` and `landing.gds` |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC, from the landing ECO's layout |
+| `make signoff` | the whole sign-off run of the landing ECO's configuration (`signoff/vp8_inter_eco.toml`, with its frozen check against the final layout) and the project's own scripts on its layout (`SIGNOFF_FLAGS=--record` appends the figures to `runs/signoff.csv`) |
+| `make clock-landings`, `make clock-nets` | the cause of each counted clock landing; the upper clock nets by level |
 | `make sram-timing`, `make doc-pictures` | the SRAM clock offset and pin slack from sign-off's output; the pictures in `doc/` |
 | `python3 tests/gen_cases.py` | rebuilds the bench's cases from the reference model |
