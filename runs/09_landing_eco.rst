@@ -126,7 +126,21 @@ configuration was started at c93ae6d by a dry run of ``make signoff`` (``make -n
                   and the layers TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged
 
 The clone was moved to commit 3fe8902, which lists the goal and the rule report in ``signoff/pending``, and ``make
-THREADS=8 signoff SIGNOFF_FLAGS=--record`` ran the whole sign-off and the project's own scripts.
+THREADS=8 signoff SIGNOFF_FLAGS=--record`` ran the whole sign-off (50 minutes) and the project's own scripts. The first
+lines of the project's ``runs/signoff.csv`` for ``vp8_inter_eco`` come from it, and ``09_signoff_report.json`` is the
+excerpt of its report (``scripts/report_excerpt.py``):
+
+.. code-block:: text
+
+   OPEN  goals        6 of 7 items passed (nets_rerouted 31, at most 26, pending)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vp8_inter_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   rule report: FAIL, clock shapes 5, unpadded cells 0, reserved-track shapes 0, keep-out objects 0
+   current density: PASS, 1304980 segments and vias, worst 14.2% of the limit
+   scan flush: PASS, 16 chains, 15163 flops, 1536 bits checked
+   reset check: PASS, rtl passed (497 samples), netlist passed (497 samples)
+   utilization: PASS, 54.88% at the floorplan stage (55 +- 1 required), width to height 1.2958
+   abstract check: PASS, reserved-track shapes 0, keep-out shapes 0, chip-layer shapes 0, open layers 0, clock pins 0
 
 .. list-table:: Release 1.1 (run 08) against the landing ECO (run 09)
    :header-rows: 1

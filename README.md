@@ -24,10 +24,11 @@ The landing ECO of run 09 ([runs/09_landing_eco.rst](runs/09_landing_eco.rst), c
 release 1.2 and is **not cut**. `make` rebuilds release 1.1's layout byte for byte and then routes the 26 nets that
 carry its counted landings again, holding every other net. It brings the rule report from 32 clock shapes to **5**,
 with no cell added, removed, resized or moved, setup +0.150 ns and hold +0.099 ns at sign-off, and no router, antenna,
-DRC or LVS fault. Sign-off of the ECO's configuration misses one goal: 31 nets rerouted against 26, because the router
-wrote 9.6 um of five neighbouring trunk nets as TAPER at 7 places where a routed landing came within their double
-spacing, which release 1.1 does not have. With that and the rule report open the release bars cannot pass, so they
-were not run, and `make handoff` at this commit gives the candidate's views, not the release's.
+DRC or LVS fault, and the project's other own checks pass on it. Its sign-off ended in **SIGNOFF OPEN** (29 checks
+passed, `signoff run signoff/vp8_inter_eco.toml --record`): one goal is missed, 31 nets rerouted against 26, because
+the router wrote 9.6 um of five neighbouring trunk nets as TAPER at 7 places where a routed landing came within their
+double spacing, which release 1.1 does not have. With that and the rule report open the release bars cannot pass, so
+they were not run, and `make handoff` at this commit gives the candidate's views, not the release's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
