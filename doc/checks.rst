@@ -53,7 +53,8 @@ The abstract check is described with the hand-off views in the integration chapt
 
 ``make clock-landings`` is a report beside the checks. ``scripts/clock_landings.tcl`` reads a routed database
 (``CLOCK_LANDINGS_ODB``, ``build/vp8_inter/final.odb``) and the rule report's output with every offender listed
-(``CLOCK_LANDINGS_REPORT``; ``make rule-report RULE_SHOWN=all`` writes it to ``build/checks/rule_report.log``). For
+of the same layout (``CLOCK_LANDINGS_REPORT``; ``make rule-report RULE_SHOWN=all RULE_DEF=build/vp8_inter/final.def``
+writes it to ``build/checks/rule_report.log``). For
 each counted landing it prints the net and its level in the tree, the cell and pin, the via stack, how far the shape
 reaches beyond its cut and the cell outline, what blocks a straight stack on the pin, the free landings within the
 rule, and a cause. It fails when it cannot read its inputs, when the report lists only some shapes, or when a shape

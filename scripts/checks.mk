@@ -75,7 +75,8 @@ sram-timing:
 
 # each clock shape that the rule report counts, with its via stack, what
 # blocks a straight stack on its pin and its cause (a report, not a check);
-# the rule report must list every shape, as make rule-report RULE_SHOWN=all does
+# the rule report of the same layout must list every shape, as
+# make rule-report RULE_SHOWN=all RULE_DEF=build/vp8_inter/final.def does
 CLOCK_LANDINGS_ODB ?= build/vp8_inter/final.odb
 CLOCK_LANDINGS_REPORT ?= $(CHECKS_BUILD)/rule_report.log
 
