@@ -99,7 +99,7 @@ trial that also routed the 15 nets within 1 um of those shapes again left 19 sha
 ``clknet_1_0__f_clk_east22780``. Neither trial is part of the ECO.
 
 The last detailed route of the stage (the check on the spliced layout) reported no violation and no antenna, but
-wrote 9.6 um of five neighbouring trunk nets as TAPER at 7 places (DRT-9920), where a routed landing's pin wire comes
+wrote 9.6 um of five neighbouring trunk nets as TAPER at 7 places, where a routed landing's pin wire comes
 within their double spacing: ``clk_channel_high22777``, ``clknet_0__001137_``, ``clknet_0__001140_``,
 ``clknet_0__001151_`` and ``clknet_5_2__f_clk_east22780``. Release 1.1 has no such place. The scratch layout holds the
 other nets as fixed shapes without their non-default spacing, so the router did not keep double spacing to a held
@@ -166,7 +166,7 @@ excerpt of its report (``scripts/report_excerpt.py``):
    * - Rule report, clock shapes
      - 32
      - 5
-   * - Trunk wire written as TAPER (DRT-9922), places of lost double spacing (DRT-9920)
+   * - Trunk wire written as TAPER, places where the router could not keep double spacing
      - 1,639 um, 0
      - 1,643 um, 7
    * - Cells added, removed, resized, moved; nets rerouted
