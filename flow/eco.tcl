@@ -26,14 +26,6 @@ proc net_signature {net} {
   lsort $pins
 }
 
-# A repair round is worth a new detailed route only on a clean route.
-proc router_violations {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
-
 # nets that a detailed route report names
 proc violation_nets {report} {
   set file [open $report]
@@ -76,6 +68,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   set slew_misses [sta::max_slew_violation_count]
   set capacitance_misses [sta::max_capacitance_violation_count]
   set antenna_misses [check_antennas]
+  # A repair round is worth a new detailed route only on a clean route.
   set router_violations [router_violations $drc_report]
   puts "eco: round $round, setup $setup_misses, hold $hold_misses, slew $slew_misses, capacitance $capacitance_misses, antenna nets $antenna_misses, router violations $router_violations"
   if {$router_violations || !($setup_misses || $hold_misses || $slew_misses || $capacitance_misses || $antenna_misses)} break

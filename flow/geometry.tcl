@@ -26,6 +26,13 @@ proc rect_of {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# gap between two rectangles, the larger of the x and y gaps
+proc gap {first second} {
+  lassign $first ax1 ay1 ax2 ay2
+  lassign $second bx1 by1 bx2 by2
+  expr {max($bx1 - $ax2, $ax1 - $bx2, $by1 - $ay2, $ay1 - $by2, 0)}
+}
+
 proc grow {rect amount} {
   lassign $rect x1 y1 x2 y2
   list [expr {$x1 - $amount}] [expr {$y1 - $amount}] [expr {$x2 + $amount}] [expr {$y2 + $amount}]

@@ -37,15 +37,22 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # cell.
 set via_in_pin {-via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3}
 
+# the technology, cell and SRAM abstracts, for a session that starts from a
+# netlist or a DEF
+proc read_abstracts {} {
+  global sram_masters platform
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
 # a stage starts from the netlist or from the stage before
 proc load_design {stage} {
-  global design build sram_masters func_sdc platform
+  global design build func_sdc platform
   if {$stage eq "synth"} {
-    read_lef $platform/lef/sg13g2_tech.lef
-    read_lef $platform/lef/sg13g2_stdcell.lef
-    foreach master $sram_masters {
-      read_lef $platform/lef/$master.lef
-    }
+    read_abstracts
     read_verilog $build/synth.v
     link_design $design
   } else {
@@ -75,6 +82,14 @@ proc kit_via_resistance {} {
     }
   }
   close $stream
+}
+
+# violations in a detailed route's report
+proc router_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }
 
 # database for the next stage, DEF for sign-off and pictures

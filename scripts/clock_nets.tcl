@@ -9,16 +9,14 @@ if {![file readable $odb_file]} {
   exit 1
 }
 read_db $odb_file
+# rect_of and gap
+source flow/geometry.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} {
   format %.1f [expr {double($value) / $::dbu}]
-}
-
-proc rect_of {box} {
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 proc show_rect {rect} {
@@ -30,13 +28,6 @@ proc overlaps {first second} {
   lassign $first ax1 ay1 ax2 ay2
   lassign $second bx1 by1 bx2 by2
   expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
-}
-
-# gap between two rectangles, the larger of the x and y gaps
-proc gap {first second} {
-  lassign $first ax1 ay1 ax2 ay2
-  lassign $second bx1 by1 bx2 by2
-  expr {max($bx1 - $ax2, $ax1 - $bx2, $by1 - $ay2, $ay1 - $by2, 0)}
 }
 
 proc merge {first second} {
