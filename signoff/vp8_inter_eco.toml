@@ -6,7 +6,7 @@ def = "build/vp8_inter/landing.def"
 gds = "build/vp8_inter/landing.gds"
 
 # The landing ECO starts from release 1.1's routed layout and routes again
-# only nets with counted clock landings, below TopMetal1.
+# only nets of its scope (flow/landing_scope.txt), below TopMetal1.
 [frozen]
 start = "build/vp8_inter/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
@@ -29,7 +29,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the 26 nets that carry the 32 counted landings of release 1.1
+# the ECO's scope, fixed before its first round by query on release 1.1's
+# layout: the 26 nets that carry the 32 counted landings, 17 more whose wire
+# blocks a landing's straight via stack, and 22 more trunk-rule nets with
+# Metal4 or Metal5 wire within their double spacing of a landing's window or
+# pin, 65 nets in all
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 65
