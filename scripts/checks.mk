@@ -2,7 +2,7 @@
 CHECKS_BUILD ?= build/checks
 RULE_DEF ?= build/vp8_inter/$(RELEASE).def
 CURRENT_DEF ?= build/vp8_inter/$(RELEASE).def
-CURRENT_TABLES ?= build/signoff/vp8_inter_eco/ir/VDD.current.csv build/signoff/vp8_inter_eco/ir/VSS.current.csv
+CURRENT_TABLES ?= $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 SCAN_LAYOUT ?= build/vp8_inter/$(RELEASE).def
 RESET_NETLIST ?= build/vp8_inter/synth.v
 FLOORPLAN_DEF ?= build/vp8_inter/floorplan.def
@@ -64,7 +64,6 @@ clock-nets:
 
 # SRAM clock offset and slack into and out of the SRAM pins, on sign-off's
 # layout and parasitics, for each mode and corner (a report, not a check)
-SIGNOFF_OUT ?= build/signoff/vp8_inter_eco
 
 sram-timing:
 	@for mode in func shift; do for corner in slow typical fast; do \
