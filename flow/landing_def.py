@@ -1,12 +1,18 @@
 """DEF steps of the landing ECO.
 
-hold SOURCE NETS SCRATCH: SCRATCH is SOURCE with the wiring of the nets
-listed in NETS removed, and every other signal net moved to the special nets
-with its wires, vias and patches as fixed shapes, so that the router routes
-the listed nets alone around wiring that holds still.
+hold SOURCE NETS SCRATCH TECH_LEF RULES: SCRATCH is SOURCE with the wiring
+of the nets listed in NETS removed, and every other signal net moved to the
+special nets with its wires, vias and patches as fixed shapes, so that the
+router routes the listed nets alone around wiring that holds still. A special
+net keeps no non-default rule, so RULES lists each held net that had one,
+with the rule's name, for the routing session to keep its spacing.
 
 splice SOURCE ROUTED NETS TARGET: TARGET is SOURCE with the wiring of the
 listed nets taken from ROUTED.
+
+moved BEFORE AFTER: fails when a net's wiring in AFTER differs from BEFORE,
+naming each such net with the TAPER statements that AFTER adds to it: a
+check route that only confirms a layout moves no wire.
 """
 
 import re
@@ -119,7 +125,7 @@ def unrouted(block):
     return block[:routing] + ([first] if first.strip() else []) + ["      ;"]
 
 
-def hold(source, nets_file, scratch, tech_lef):
+def hold(source, nets_file, scratch, tech_lef, rules_file):
     lines = read_lines(source)
     targets = set(read_lines(nets_file)) - {""}
     dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
@@ -135,6 +141,7 @@ def hold(source, nets_file, scratch, tech_lef):
 
     kept = []
     held = []
+    rules = []
     odd = 0
     for block in blocks:
         if block_name(block) in targets:
@@ -144,6 +151,9 @@ def hold(source, nets_file, scratch, tech_lef):
         if not rects and not vias:
             kept.append(block)
             continue
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", header)
+        if rule:
+            rules.append(f"{block_name(block)} {rule.group(1)}")
         header = re.sub(r"\+ NONDEFAULTRULE \S+", "", header).rstrip()
         special = ["    " + header]
         for layer, x1, y1, x2, y2 in rects:
@@ -172,8 +182,10 @@ def hold(source, nets_file, scratch, tech_lef):
     output += lines[net_end:]
     with open(scratch, "w") as stream:
         stream.write("\n".join(output))
+    with open(rules_file, "w") as stream:
+        stream.write("".join(line + "\n" for line in rules))
     print(f"landing def: {len(targets)} nets to route, {len(held)} nets held as fixed shapes, "
-          f"{odd} slivers grown by one grid step")
+          f"{len(rules)} of them with a non-default rule, {odd} slivers grown by one grid step")
 
 
 def splice(source, routed, nets_file, target):
@@ -200,10 +212,33 @@ def splice(source, routed, nets_file, target):
     print(f"landing def: wiring of {replaced} nets spliced into {target}")
 
 
+def moved(before, after):
+    blocks = []
+    for path in (before, after):
+        lines = read_lines(path)
+        start, end = section(lines, "NETS")
+        blocks.append({block_name(block): block for block in net_blocks(lines, start, end)})
+    old, new = blocks
+    if set(old) != set(new):
+        raise SystemExit(f"landing def: {before} and {after} have different nets")
+    changed = sorted(name for name in old if old[name] != new[name])
+    tapers = 0
+    for name in changed:
+        added = sum(line.count(" TAPER ") for line in new[name]) - sum(line.count(" TAPER ") for line in old[name])
+        tapers += max(added, 0)
+        print(f"landing def: wiring of {name} changed, {added:+d} TAPER statements")
+    print(f"landing def: {len(changed)} nets with changed wiring, {tapers} TAPER statements added, "
+          f"of {len(old)} nets")
+    if changed:
+        raise SystemExit(1)
+
+
 if __name__ == "__main__":
-    if sys.argv[1:2] == ["hold"] and len(sys.argv) == 6:
+    if sys.argv[1:2] == ["hold"] and len(sys.argv) == 7:
         hold(*sys.argv[2:])
     elif sys.argv[1:2] == ["splice"] and len(sys.argv) == 6:
         splice(*sys.argv[2:])
+    elif sys.argv[1:2] == ["moved"] and len(sys.argv) == 4:
+        moved(*sys.argv[2:])
     else:
-        raise SystemExit("usage: landing_def.py hold SOURCE NETS SCRATCH TECH_LEF | splice SOURCE ROUTED NETS TARGET")
+        raise SystemExit("usage: landing_def.py hold SOURCE NETS SCRATCH TECH_LEF RULES | splice SOURCE ROUTED NETS TARGET | moved BEFORE AFTER")

@@ -1,16 +1,37 @@
 #!/usr/bin/env bash
+# Landing ECO: rounds of routing the nets of the rule report's clock shapes
+# again, each in a scratch layout where every other net holds still.
 # LAYOUT and CHECK_TCL are make's commands for the layout tool and for the
-# rule report's tool.
+# rule report's tool; TAPER_PLACES reads from a layout log the places at
+# which a detailed route could not keep a non-default rule's spacing.
 set -euo pipefail
 
 build=$BUILD
 tech_lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+scope=flow/landing_scope.txt
 rounds=4
 
 rule_report() {
   RULE_DEF=$1 RULE_SHOWN=all $CHECK_TCL scripts/rule_report.tcl > "$2" 2>&1 || true
   grep '^rule report: ' "$2" || { echo "landing eco: $2 has no verdict"; exit 1; }
 }
+
+# the sum of the rule report's four counts
+rule_count() {
+  sed -n 's/^rule report: [A-Z]*, clock shapes \([0-9]*\), unpadded cells \([0-9]*\), reserved-track shapes \([0-9]*\), keep-out objects \([0-9]*\) .*/\1 \2 \3 \4/p' "$1" \
+    | awk '{ print $1 + $2 + $3 + $4; found = 1 } END { if (!found) exit 1 }'
+}
+
+# The scope is fixed before the first round, by query on the final layout
+# (make landing-scope); the ECO routes no net outside it.
+expected=$(sed -n 's/^# layout sha256 //p' "$scope")
+actual=$(sha256sum "$build/final.def" | cut -d ' ' -f 1)
+if [ -z "$expected" ] || [ "$expected" != "$actual" ]; then
+  echo "landing eco: $scope was not derived from this final layout; run make landing-scope"
+  exit 1
+fi
+grep -v '^#' "$scope" | awk '{ print $1 }' | sort -u > "$build/landing_scope_nets.txt"
+echo "landing eco: scope of $(wc -l < "$build/landing_scope_nets.txt") nets"
 
 current=$build/final.def
 reports=$build/landing_0.rpt
@@ -22,24 +43,62 @@ for round in $(seq 1 $rounds); do
   if grep -q '^rule report: PASS' "$report"; then
     break
   fi
-  grep -E '^  (segment|via|patch) of ' "$report" | awk '{ print $3 }' | sort -u > "$build/landing_nets_$round.txt"
-  echo "landing eco: round $round, $(wc -l < "$build/landing_nets_$round.txt") nets"
+  nets=$build/landing_nets_$round.txt
+  offenders=$build/landing_offenders_$round.txt
+  grep -E '^  (segment|via|patch) of ' "$report" | awk '{ print $3 }' | sort -u > "$offenders"
+  outside=$(comm -23 "$offenders" "$build/landing_scope_nets.txt")
+  if [ -n "$outside" ]; then
+    echo "landing eco: round $round, nets with counted shapes outside the scope: $outside"
+    exit 1
+  fi
+  # The nets with shapes and the nets of the scope that block their landings
+  # are routed. In the first round the scope's trunk-rule neighbours are
+  # held with their spacing (flow/landing_route.tcl); in a later one, with
+  # few landings left, the neighbours of those landings are routed as well.
+  if [ "$round" -eq 1 ]; then
+    reasons=blocker
+  else
+    reasons="blocker|spacing"
+  fi
+  grep -v '^#' "$scope" | awk -v reasons="^($reasons)\$" 'NR == FNR { shape[$1] = 1; next } ($2 ~ reasons && $3 in shape) { print $1 }' \
+    "$offenders" - | cat - "$offenders" | sort -u > "$nets"
+  echo "landing eco: round $round, $(wc -l < "$offenders") nets with shapes, $(wc -l < "$nets") nets routed"
 
-  python3 flow/landing_def.py hold "$current" "$build/landing_nets_$round.txt" "$build/landing_scratch.def" "$tech_lef"
-  LANDING_SCRATCH=$build/landing_scratch.def LANDING_NETS=$build/landing_nets_$round.txt \
+  python3 flow/landing_def.py hold "$current" "$nets" "$build/landing_scratch.def" "$tech_lef" \
+    "$build/landing_held_rules.txt"
+  LANDING_SCRATCH=$build/landing_scratch.def LANDING_NETS=$nets LANDING_HELD_RULES=$build/landing_held_rules.txt \
     LANDING_REPORTS="$reports" LANDING_DRC=$build/landing_drc_$round.rpt \
     LANDING_ROUTED=$build/landing_routed.def \
     $LAYOUT -log "$build/landing_route_$round.log" flow/landing_route.tcl > /dev/null
-  python3 flow/landing_def.py splice "$current" "$build/landing_routed.def" "$build/landing_nets_$round.txt" \
-    "$build/landing_$round.def"
+  places=$($TAPER_PLACES "$build/landing_route_$round.log")
+  echo "landing eco: round $round, $places"
+  python3 flow/landing_def.py splice "$current" "$build/landing_routed.def" "$nets" "$build/landing_$round.def"
+  rm -f "$build/landing_scratch.def" "$build/landing_routed.def"
+  rule_report "$build/landing_$round.def" "$build/landing_$round.rpt"
 
+  # A round stands only if it lowers the rule report's counts and its route
+  # kept the trunk rule's spacing everywhere; otherwise the layout before it
+  # is the ECO's, and the rounds end, since a round on the same layout would
+  # repeat it.
+  before=$(rule_count "$report") || { echo "landing eco: no counts in $report"; exit 1; }
+  after=$(rule_count "$build/landing_$round.rpt") || { echo "landing eco: no counts in $build/landing_$round.rpt"; exit 1; }
+  if [ "$places" != "taper places: 0" ] || [ "$after" -ge "$before" ]; then
+    echo "landing eco: round $round set aside ($before shapes before, $after after, $places); the layout of round $((round - 1)) stands"
+    break
+  fi
   current=$build/landing_$round.def
   reports="$reports $build/landing_$round.rpt"
-  cat "$build/landing_nets_$round.txt" >> "$build/landing_nets.txt"
-  rule_report "$current" "$build/landing_$round.rpt"
-  rm -f "$build/landing_scratch.def" "$build/landing_routed.def"
+  cat "$nets" >> "$build/landing_nets.txt"
 done
 
 sort -u -o "$build/landing_nets.txt" "$build/landing_nets.txt"
-echo "landing eco: $(wc -l < "$build/landing_nets.txt") nets routed again"
+echo "landing eco: $(wc -l < "$build/landing_nets.txt") nets routed again, of a scope of $(wc -l < "$build/landing_scope_nets.txt")"
 LANDING_DEF=$current $LAYOUT -log "$build/landing.log" flow/landing_eco.tcl > /dev/null
+grep '^landing def: [0-9]' "$build/landing.log"
+check=$($TAPER_PLACES "$build/landing.log")
+echo "landing eco: check route, $check"
+if [ "$check" != "taper places: 0" ]; then
+  rm -f "$build/landing.odb" "$build/landing.def"
+  echo "landing eco: the check route wrote trunk wire as TAPER"
+  exit 1
+fi

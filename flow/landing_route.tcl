@@ -1,21 +1,22 @@
+# One round of the landing ECO: routes the listed nets in the scratch layout,
+# where every other net is held as fixed shapes.
+#
+# LANDING_SCRATCH     scratch DEF (flow/landing_def.py hold)
+# LANDING_NETS        nets to route, one a line
+# LANDING_HELD_RULES  held nets that had the trunk rule, with the rule's name
+# LANDING_REPORTS     rule reports of this and earlier rounds, for the windows
+# LANDING_DRC         the router's violation report
+# LANDING_ROUTED      output DEF
 source flow/setup.tcl
-proc read_file {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
+read_abstracts
 read_def $::env(LANDING_SCRATCH)
 source flow/geometry.tcl
+source flow/landing_windows.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+# The routed nets run on Metal4 and Metal5 alone, below them only to reach
+# their pins: a landing's stack then ends on its pin.
+set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
 
 # nets to route, each held to the trunk layers where it is a trunk net
 set names [split [string trim [read_file $::env(LANDING_NETS)]] "\n"]
@@ -31,89 +32,147 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 source flow/reserved_eco.tcl
 set cells [llength [$block getInsts]]
 
+# The router keeps no spacing to a blockage (a routed wire was seen 10 nm
+# from one), so each reserved strip is laid again widened by the trunk
+# rule's Metal5 spacing, which keeps a routed wire at double spacing from the
+# strip's tracks.
+set rules [$block getNonDefaultRules]
+if {[llength $rules] != 1} {
+  error "landing route: [llength $rules] non-default rules in the layout, the trunk rule alone expected"
+}
+set trunk_rule [lindex $rules 0]
+set strip_extra [[$trunk_rule getLayerRule $metal5] getSpacing]
+lassign [rect_of [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
+foreach strip $strips {
+  lassign $strip sy1 sy2
+  odb::dbObstruction_create $block $metal5 $die_x1 [expr {$sy1 - $strip_extra}] $die_x2 [expr {$sy2 + $strip_extra}]
+}
+puts "landing route: [llength $strips] reserved strips widened by [ord::dbu_to_microns $strip_extra] um"
+
 # windows
-# A counted landing gets a window on its layer, on the side where its shape
-# leaves the pin, from where a minimum-area landing on a cut at the pin's
-# edge would end, plus the spacing, and across the pin. The router must then
-# bring the via above down within the landing. Other counted shapes get a
-# window over the shape, and trunk wires near a reserved strip get the
-# reserved ECO's window. Windows of earlier rounds are laid again, so that no
-# landing comes back.
-proc landing_window {name layer rect master pin} {
-  global block tech
-  set metal [$tech findLayer $layer]
-  set pin_box {}
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $master && [[$iterm getMTerm] getName] eq $pin} {
-      set box [$iterm getBBox]
-      set candidate [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {$pin_box eq {} || [distance $candidate $rect] < [distance $pin_box $rect]} {
-        set pin_box $candidate
+# A counted landing gets its landing window (flow/landing_windows.tcl). Other
+# counted shapes get a window over the shape, and trunk wires near a reserved
+# strip get the reserved ECO's window. Windows of earlier rounds are laid
+# again, so that no landing comes back.
+# A window stops short of the pins of the other nets routed here, so that it
+# takes no pin's access from them.
+proc trim_window {window name layer} {
+  global block names
+  set metal [[ord::get_db_tech] findLayer $layer]
+  set spacing [$metal getSpacing]
+  lassign $window wx1 wy1 wx2 wy2
+  foreach other $names {
+    if {$other eq $name} continue
+    foreach iterm [[$block findNet $other] getITerms] {
+      set pin [grow [rect_of [$iterm getBBox]] $spacing]
+      if {[gap $pin [list $wx1 $wy1 $wx2 $wy2]] > 0} continue
+      lassign $pin px1 py1 px2 py2
+      # cut the window on the side that leaves most of it
+      set keep [lsort -integer -decreasing -index 0 [list \
+        [list [expr {max(0, $px1 - $wx1) * ($wy2 - $wy1)}] [list $wx1 $wy1 [expr {min($wx2, $px1)}] $wy2]] \
+        [list [expr {max(0, $wx2 - $px2) * ($wy2 - $wy1)}] [list [expr {max($wx1, $px2)}] $wy1 $wx2 $wy2]] \
+        [list [expr {max(0, $py1 - $wy1) * ($wx2 - $wx1)}] [list $wx1 $wy1 $wx2 [expr {min($wy2, $py1)}]]] \
+        [list [expr {max(0, $wy2 - $py2) * ($wx2 - $wx1)}] [list $wx1 [expr {max($wy1, $py2)}] $wx2 $wy2]]]]
+      lassign [lindex $keep 0] area kept
+      if {$area <= 0} {
+        return {}
+      }
+      lassign $kept wx1 wy1 wx2 wy2
+    }
+  }
+  return [list $wx1 $wy1 $wx2 $wy2]
+}
+
+set windows 0
+set trimmed 0
+foreach shape [report_shapes [split [string trim $::env(LANDING_REPORTS)]]] {
+  lassign $shape name layer rect kind extra
+  if {$kind eq "landing"} {
+    set window [landing_window $name $layer $rect {*}$extra]
+    set kept [trim_window $window $name $layer]
+    if {$kept ne $window} {
+      incr trimmed
+    }
+    if {$kept ne {}} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$kept
+    }
+  } elseif {[regexp {^: .* track} $extra]} {
+    set centre [expr {([lindex $rect 1] + [lindex $rect 3]) / 2}]
+    set nearest [lindex [lsort -integer -index 0 [lmap strip $strips {
+      list [expr {abs(([lindex $strip 0] + [lindex $strip 1]) / 2 - $centre)}] $strip
+    }]] 0 1]
+    reserved_window [list [$block findNet $name] $rect $nearest]
+  } else {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rect
+  }
+  incr windows
+}
+puts "landing route: [llength $names] nets to route, $windows windows, $trimmed of them trimmed from other routed nets' pins"
+
+# held trunk-rule wires
+# A held net is special here and keeps no non-default rule, and the router
+# keeps no spacing to a blockage. Each Metal4 and Metal5 wire and via landing
+# of a held net that had the trunk rule is therefore laid again as an
+# obstruction grown by the rule's spacing: a routed wire then keeps the held
+# trunk's double spacing, wherever the route takes it.
+
+# Metal4 and Metal5 rectangles of a special net, wires and via landings
+proc upper_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        lassign [$wire getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] in {Metal4 Metal5}} {
+            lappend shapes [list $layer [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+          }
+        }
+      } elseif {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] in {Metal4 Metal5}} {
+        lappend shapes [list [$wire getTechLayer] [rect_of $wire]]
       }
     }
   }
-  if {$pin_box eq {}} {
-    error "landing route: no pin $master $pin on $name"
-  }
-  lassign $rect sx1 sy1 sx2 sy2
-  lassign $pin_box px1 py1 px2 py2
-  set cut [ord::microns_to_dbu 0.19]
-  set end_enclosure [ord::microns_to_dbu 0.05]
-  set gap [expr {[$metal getArea] / [$metal getWidth] - $end_enclosure - $cut + [$metal getSpacing]}]
-  set depth [ord::microns_to_dbu 2.0]
-  set side [$metal getSpacing]
-  if {$sx2 - $sx1 > $sy2 - $sy1} {
-    set low [expr {min($sy1, $py1) - $side}]
-    set high [expr {max($sy2, $py2) + $side}]
-    if {$sx2 - $px2 >= $px1 - $sx1} {
-      set window [list [expr {$px2 + $gap}] $low [expr {max($sx2, $px2 + $gap + $depth)}] $high]
-    } else {
-      set window [list [expr {min($sx1, $px1 - $gap - $depth)}] $low [expr {$px1 - $gap}] $high]
-    }
-  } else {
-    set low [expr {min($sx1, $px1) - $side}]
-    set high [expr {max($sx2, $px2) + $side}]
-    if {$sy2 - $py2 >= $py1 - $sy1} {
-      set window [list $low [expr {$py2 + $gap}] $high [expr {max($sy2, $py2 + $gap + $depth)}]]
-    } else {
-      set window [list $low [expr {min($sy1, $py1 - $gap - $depth)}] $high [expr {$py1 - $gap}]]
-    }
-  }
-  odb::dbObstruction_create $block $metal {*}$window
+  return $shapes
 }
 
-proc distance {first second} {
-  lassign $first ax1 ay1 ax2 ay2
-  lassign $second bx1 by1 bx2 by2
-  expr {max($bx1 - $ax2, $ax1 - $bx2, $by1 - $ay2, $ay1 - $by2, 0)}
-}
-
-set number {(-?[0-9.]+)}
-set windows 0
-foreach report [split [string trim $::env(LANDING_REPORTS)]] {
-  foreach line [split [read_file $report] "\n"] {
-    if {![regexp "^  (?:segment|via|patch) of (\\S+) (Metal\[1-5\]) \\($number $number\\) \\($number $number\\)(.*)\$" \
-        $line -> name layer x1 y1 x2 y2 reason]} continue
-    set rect [lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]
-    if {[regexp {^, beyond its landing \((\S+) (\S+)\)$} $reason -> master pin]} {
-      landing_window $name $layer $rect $master $pin
-    } elseif {[regexp {^: .* track} $reason]} {
-      set centre [expr {([lindex $rect 1] + [lindex $rect 3]) / 2}]
-      set nearest [lindex [lsort -integer -index 0 [lmap strip $strips {
-        list [expr {abs(([lindex $strip 0] + [lindex $strip 1]) / 2 - $centre)}] $strip
-      }]] 0 1]
-      reserved_window [list [$block findNet $name] $rect $nearest]
-    } else {
-      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rect
-    }
-    incr windows
+set held_rules [dict create]
+foreach line [split [string trim [read_file $::env(LANDING_HELD_RULES)]] "\n"] {
+  if {$line ne ""} {
+    dict set held_rules {*}$line
   }
 }
-puts "landing route: [llength $names] nets to route, $windows windows"
+set extra {}
+foreach layer_name {Metal4 Metal5} {
+  set layer [$tech findLayer $layer_name]
+  dict set extra $layer [[$trunk_rule getLayerRule $layer] getSpacing]
+}
+set grown 0
+dict for {name rule_name} $held_rules {
+  if {$rule_name ne [$trunk_rule getName]} {
+    error "landing route: $name has the rule $rule_name, not the trunk rule"
+  }
+  foreach shape [upper_shapes [$block findNet $name]] {
+    lassign $shape layer rect
+    odb::dbObstruction_create $block $layer {*}[grow $rect [dict get $extra $layer]]
+    incr grown
+  }
+}
+puts "landing route: $grown Metal4 and Metal5 shapes of [dict size $held_rules] held trunk-rule nets laid again with the rule's spacing"
 
 # route
 global_route -allow_congestion
-detailed_route -output_drc $::env(LANDING_DRC) -droute_time_limit 900 -verbose 1 {*}$via_in_pin
+# The router stops after its first passes: one that cannot settle a
+# violation against a window would otherwise rip up and lead round every
+# routed net for dozens of passes, down to Metal2.
+detailed_route -output_drc $::env(LANDING_DRC) -droute_end_iter 10 -bottom_routing_layer Metal4 -droute_time_limit 900 \
+  -verbose 1 {*}$via_in_pin
 # Violations among the held shapes are the scratch layout's own (shapes
 # that the router would have merged), and those against a window go with
 # the window, so only those between a routed net and other wiring count.
