@@ -8,8 +8,10 @@ that stops with an error count as a miss.
 
 ``scripts/checks.mk`` gives one make target to each check and lists them in ``CHECKS``, which ``make signoff`` runs
 after sign-off. Each input is a make variable, so a check can be pointed at another file (for example
-``make rule-report RULE_DEF=build/vp8_inter/route.def``). The layout inputs default to the released layout, the
-landing ECO's (``RELEASE`` in the Makefile, ``landing``). Logs go to ``build/checks``.
+``make rule-report RULE_DEF=build/vp8_inter/route.def``). The layout inputs default to the layout that ``RELEASE`` in
+the Makefile names: ``final`` (release 1.1) unless it is set, ``landing`` for the landing ECO. Sign-off's output folder
+follows the configuration that ``RELEASE`` picks (``build/signoff/vp8_inter`` or ``build/signoff/vp8_inter_eco``).
+Logs go to ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -20,16 +22,16 @@ landing ECO's (``RELEASE`` in the Makefile, ``landing``). Logs go to ``build/che
      - Limit
    * - ``rule-report``
      - ``scripts/rule_report.tcl``
-     - ``RULE_DEF``, ``build/vp8_inter/landing.def``
+     - ``RULE_DEF``, ``build/vp8_inter/$(RELEASE).def``
      - each of four counts is zero
    * - ``current-density``
      - ``scripts/current_density.py``
-     - ``CURRENT_DEF``, ``build/vp8_inter/landing.def``, and ``CURRENT_TABLES``, sign-off's ``ir/VDD.current.csv``
-       and ``ir/VSS.current.csv`` under ``build/signoff/vp8_inter_eco``
+     - ``CURRENT_DEF``, ``build/vp8_inter/$(RELEASE).def``, and ``CURRENT_TABLES``, sign-off's
+       ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` under sign-off's output folder
      - technology LEF's DC current density on every grid segment and via
    * - ``scan-flush``
      - ``scripts/scan_flush.tcl``, ``scripts/scan_flush.sv``
-     - ``SCAN_LAYOUT``, ``build/vp8_inter/landing.def`` (a DEF or a netlist)
+     - ``SCAN_LAYOUT``, ``build/vp8_inter/$(RELEASE).def`` (a DEF or a netlist)
      - every bit of the pattern appears at ``scan_out`` after exactly the chain's length
    * - ``reset-check``
      - ``scripts/reset_x_check.sv``

@@ -421,33 +421,60 @@ electrical check holds clocks to Liberty's fanout limit of 8. ``make final`` cop
 Landing ECO
 -----------
 
-Release 1.2 is a metal-only ECO on release 1.1's routed layout, which ``make`` rebuilds with the flow unchanged. It
-mends the clock landings that the rule report counts: a via stack on a clock tree cell's pin whose Metal1 to Metal3
+The landing ECO is a metal-only ECO on release 1.1's routed layout, which ``make`` rebuilds with the flow unchanged.
+It mends the clock landings that the rule report counts: a via stack on a clock tree cell's pin whose Metal1 to Metal3
 wiring reaches beyond the minimum-area landing of one cut. Most are a Via2 on the pin and a Via3 one or more Metal4
 steps away, joined by a Metal3 jog, because the Metal4 over the pin is taken within double spacing, mostly by another
 trunk passing over the cell or by the same cell's other stack (``make clock-landings`` gives the cause of each).
+``make landing`` builds it; ``RELEASE=landing`` makes the hand-off views, sign-off and the own checks read it.
 
-``flow/landing_eco.sh`` runs up to four rounds. Each round reads the last rule report, which prints every offender
-(``RULE_SHOWN=all``), and routes again every net that it names. ``flow/landing_def.py`` writes a scratch DEF in which
-those nets have no wiring and every other signal net is a special net whose wires, vias and patches are fixed shapes,
-so the router cannot move them. ``flow/landing_route.tcl`` reads it and lays a routing obstruction on the counted
-shape's layer beside each landing counted so far: on the side where the shape leaves its pin, from where a
-minimum-area landing on a cut at the pin's edge would end plus the spacing, 2 um long and across the pin. Other counted
-shapes get an obstruction over the shape, and trunk wires near a reserved strip get the reserved ECO's window. The
-router then routes the listed nets alone, and a violation between a routed net and other wiring stops the stage (those
-among the fixed shapes belong to the scratch layout, and those against an obstruction go with it). The routed nets'
-wiring is spliced into the layout, which the rule report reads for the next round.
+Scope. ``make landing-scope`` derives, once and before any round, the nets that the ECO may route again, and writes
+them to ``flow/landing_scope.txt`` (generated, committed, with the digest of the final DEF that it came from; the ECO
+fails on any other final layout). ``flow/landing_scope.tcl`` takes the nets of the counted shapes from the rule report,
+the nets whose wire blocks each landing's straight via stack from the clock landing report, and every trunk-rule net
+with Metal4 or Metal5 wire within its double spacing of a landing's window or pin. On release 1.1 that is 65 nets: 26
+with counted shapes, 17 blockers and 22 neighbours. The frozen table's rerouted-net goal is that count.
 
-``flow/landing_eco.tcl`` reads the spliced layout in a new session. The detailed router must find nothing to mend on it
-(it then moves no wire) and no antenna violation may be left, or the stage stops. The layout is saved as
-``landing.odb`` and ``landing.def`` and timed as the route stage's last timing. The rounds run at four threads
-whatever ``THREADS`` is, because the router repeats its result only at a fixed thread count.
+Rounds. ``flow/landing_eco.sh`` runs up to four rounds. Each round reads the last rule report, which prints every
+offender (``RULE_SHOWN=all``), and routes again the nets that it names together with the scope's blockers of their
+landings; from the second round on, with few landings left, the scope's neighbours of those landings are routed too.
+A net with a counted shape outside the scope stops the stage. ``flow/landing_def.py hold`` writes a scratch DEF in
+which those nets have no wiring and every other signal net is a special net whose wires, vias and patches are fixed
+shapes, so the router cannot move them, and lists the held nets that had the trunk rule. ``flow/landing_route.tcl``
+reads it and lays routing obstructions:
+
+* beside each landing counted so far, on the counted shape's layer, on the side where the shape leaves its pin, from
+  where a minimum-area landing on a cut at the pin's edge would end plus the spacing (the cut and its end enclosure
+  from the technology's default via onto that layer), 2 um long and across the pin, cut back where it would cover a
+  pin of another net routed in the round; other counted shapes get an obstruction over the shape, and trunk wires near
+  a reserved strip get the reserved ECO's window;
+* over each Metal4 and Metal5 wire and via landing of a held trunk-rule net, grown by the rule's spacing: a special
+  net keeps no non-default rule, and a routed wire written as TAPER keeps no spacing to a blockage (one stood 10 nm
+  from a blockage in a trial), so the grown shape keeps every routed wire at the held trunk's double spacing;
+* over each reserved Metal5 strip, widened the same way, so that a routed wire keeps double spacing from its tracks.
+
+The routed nets run on Metal4 and Metal5 alone (``-bottom_routing_layer``), and below them only to reach their pins,
+so that a landing's stack ends on its pin. The detailed router stops after ten passes, because a violation that it
+cannot settle otherwise makes it rip up and lead round every routed net for dozens of passes. A violation between a
+routed net and other wiring stops the stage (those among the fixed shapes belong to the scratch layout, and those
+against an obstruction go with it). ``tools/taper_places.sh`` reads from the route's log the places at which the router
+could not keep a routed net's double spacing and wrote its wire there as TAPER. The routed nets' wiring is spliced
+into the layout (``landing_def.py splice``) and the rule report reads it. A round stands only if it lowers the sum of
+the report's four counts and its route wrote no TAPER place; otherwise the layout before it is the ECO's and the rounds
+end, since a round on the same layout would repeat it.
+
+Check. ``flow/landing_eco.tcl`` reads the spliced layout in a new session. The detailed router must find nothing to
+mend on it and no antenna violation may be left; ``landing_def.py moved`` then compares every net's wiring after that
+route with the spliced layout, and the stage fails on any change, such as a held trunk wire written as TAPER where a
+routed wire took its double spacing (on run 09's layout it names 9 nets and 13 added TAPER statements), and when the
+check route's log gives any TAPER place. The layout is saved as ``landing.odb`` and ``landing.def`` and timed as the
+route stage's last timing. The rounds run at four threads whatever ``THREADS`` is, because the router repeats its
+result only at a fixed thread count.
 
 ``signoff/vp8_inter_eco.toml`` signs the ECO off with the same limits and sources as the release configuration, which
 share ``signoff/vp8_inter.design.toml``. Its frozen table starts from ``final.def`` and keeps the ports, netlist, clock
 tree, placement, base layers, pins, pin order and outline, and the wires and vias on TopMetal1 and TopMetal2. Its goals
-allow no cell added, removed, resized or moved, and at most 26 nets routed again, the nets that carry release 1.1's
-32 counted shapes.
+allow no cell added, removed, resized or moved, and at most 65 nets routed again, the scope.
 
 GDS
 ---
