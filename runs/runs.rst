@@ -290,3 +290,13 @@ global router marked as over capacity. DRC counts the detailed router's violatio
      - 2,269 entries
      - 0
      - 1,806,108
+   * - 10
+     - landing ECO with the trunks' double spacing kept: scope of 65 nets fixed first, 45 routed on Metal4 and Metal5
+       around held trunks grown by their spacing; rule report 0 (``10_landing_eco.rst``)
+     - sign-off, FAIL (hold)
+     - 0.150
+     - 0
+     - -0.003
+     - 2,269 entries
+     - 0
+     - 1,806,108
