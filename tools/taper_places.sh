@@ -16,8 +16,15 @@ if ! grep -q '^\[INFO DRT-9922\] ' "$log"; then
   echo "taper places: FAIL, $log has no finished detailed route"
   exit 1
 fi
+pattern='^\[WARNING DRT-9920\] The spacing of a non-default rule is not kept at \([0-9][0-9]*\) places\{0,1\}[;.].*'
+warnings=$(grep -c '^\[WARNING DRT-9920\]' "$log")
+counts=$(sed -n "s/$pattern/\\1/p" "$log")
+if [ "$(printf '%s' "$counts" | grep -c .)" != "$warnings" ]; then
+  echo "taper places: FAIL, $log has $warnings DRT-9920 lines, not all of them read"
+  exit 1
+fi
 places=0
-while read -r count; do
+for count in $counts; do
   places=$((places + count))
-done < <(sed -n 's/^\[WARNING DRT-9920\] The spacing of a non-default rule is not kept at \([0-9][0-9]*\) places.*/\1/p' "$log")
+done
 echo "taper places: $places"
