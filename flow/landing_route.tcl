@@ -32,10 +32,10 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 source flow/reserved_eco.tcl
 set cells [llength [$block getInsts]]
 
-# The router keeps no spacing to a blockage (a routed wire was seen 10 nm
-# from one), so each reserved strip is laid again widened by the trunk
-# rule's Metal5 spacing, which keeps a routed wire at double spacing from the
-# strip's tracks.
+# A routed wire that the router writes as TAPER keeps no spacing to a
+# blockage (one was seen 10 nm from a blockage), so each reserved strip is
+# laid again widened by the trunk rule's Metal5 spacing, which keeps every
+# routed wire at double spacing from the strip's tracks.
 set rules [$block getNonDefaultRules]
 if {[llength $rules] != 1} {
   error "landing route: [llength $rules] non-default rules in the layout, the trunk rule alone expected"
@@ -110,11 +110,12 @@ foreach shape [report_shapes [split [string trim $::env(LANDING_REPORTS)]]] {
 puts "landing route: [llength $names] nets to route, $windows windows, $trimmed of them trimmed from other routed nets' pins"
 
 # held trunk-rule wires
-# A held net is special here and keeps no non-default rule, and the router
-# keeps no spacing to a blockage. Each Metal4 and Metal5 wire and via landing
-# of a held net that had the trunk rule is therefore laid again as an
-# obstruction grown by the rule's spacing: a routed wire then keeps the held
-# trunk's double spacing, wherever the route takes it.
+# A held net is special here and keeps no non-default rule, and a routed
+# wire written as TAPER keeps no spacing to a blockage. Each Metal4 and
+# Metal5 wire and via landing of a held net that had the trunk rule is
+# therefore laid again as an obstruction grown by the rule's spacing: a
+# routed wire then keeps the held trunk's double spacing, wherever the route
+# takes it.
 
 # Metal4 and Metal5 rectangles of a special net, wires and via landings
 proc upper_shapes {net} {
