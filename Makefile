@@ -128,7 +128,8 @@ SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 # other net holds still.
 LANDING_SCRIPTS := flow/landing_eco.sh flow/landing_def.py flow/landing_route.tcl flow/landing_eco.tcl \
 	flow/landing_windows.tcl flow/landing_scope.tcl flow/landing_scope.txt flow/reserved_eco.tcl \
-	flow/final_timing.tcl scripts/rule_report.tcl tools/taper_places.sh
+	flow/final_timing.tcl flow/landing_extract.tcl flow/landing_timing.tcl constraints/$(DESIGN).shift.sdc \
+	scripts/rule_report.tcl tools/taper_places.sh
 
 # The nets that the ECO may route again, derived once from the final layout
 # by the rule report, the clock landing report and a query for trunk-rule
@@ -148,7 +149,7 @@ landing-scope: $(BUILD)/final.odb
 	@grep '^landing scope: ' $(BUILD)/landing_scope.log
 
 $(BUILD)/landing.sum: $(BUILD)/final.odb force
-	$(call input_sum,$(BUILD)/final.def $(FLOW_COMMON) $(LANDING_SCRIPTS) $(ROUTE_HOOK))
+	$(call input_sum,$(BUILD)/final.def $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(FLOW_COMMON) $(LANDING_SCRIPTS) $(ROUTE_HOOK))
 
 # The rounds were judged at four threads, and the router repeats its result
 # only at a fixed count.

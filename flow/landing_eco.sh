@@ -22,6 +22,53 @@ rule_count() {
     | awk '{ print $1 + $2 + $3 + $4; found = 1 } END { if (!found) exit 1 }'
 }
 
+# Timing guard: setup at the slow corner and hold at the fast one, in both
+# modes, each corner in a session of its own. Flow hold read 1 ps above
+# sign-off's on release 1.1 and 7 ps below it on the first landing ECO, and
+# endpoints differed by up to 2 ps, so flow hold must keep 5 ps.
+hold_margin=0.005
+
+# timing of a layout (DEF, parasitics prefix, label) into $build/guard_LABEL.*
+timing() {
+  local def=$1 spef=$2 label=$3 corner mode
+  rm -f "$build"/guard_"$label"_*
+  for corner in slow fast; do
+    for mode in func shift; do
+      TIMING_DEF=$def TIMING_CORNER=$corner TIMING_MODE=$mode TIMING_SPEF=${spef}_$corner.spef \
+        TIMING_NETS=$build/landing_scope_nets.txt TIMING_OUT=$build/guard_${label}_${mode}_$corner \
+        $LAYOUT -log "$build/guard_${label}_${mode}_$corner.log" flow/landing_timing.tcl > /dev/null &
+    done
+  done
+  wait
+  for corner in slow fast; do
+    for mode in func shift; do
+      [ -s "$build/guard_${label}_${mode}_$corner.slack" ] || { echo "landing eco: no timing for $label $mode $corner"; exit 1; }
+    done
+  done
+}
+
+# The guard line of a layout against the final one: worst setup and hold,
+# wire of the routed nets, largest change of register clock arrival. It
+# fails on negative setup or on hold below the margin.
+guard() {
+  local label=$1 nets=$2 setup hold wire reference fast slow
+  setup=$(cat "$build"/guard_"$label"_*_slow.slack | awk '{ print $2 }' | sort -g | head -n 1)
+  hold=$(cat "$build"/guard_"$label"_*_fast.slack | awk '{ print $4 }' | sort -g | head -n 1)
+  wire=$(awk 'FILENAME == ARGV[1] { routed[$1] = 1; next } ($1 in routed) { sum += $2 } END { printf "%.1f", sum }' \
+    "$nets" "$build/guard_${label}_func_slow.lengths")
+  reference=$(awk 'FILENAME == ARGV[1] { routed[$1] = 1; next } ($1 in routed) { sum += $2 } END { printf "%.1f", sum }' \
+    "$nets" "$build/guard_final_func_slow.lengths")
+  for corner in fast slow; do
+    join <(sort "$build/guard_final_func_$corner.arrivals") <(sort "$build/guard_${label}_func_$corner.arrivals") \
+      | awk -v corner=$corner '{ change = $3 - $2; if (change * change > largest * largest) { largest = change; pin = $1 } }
+          END { printf "%s %+.3f ns (%s)\n", corner, largest, pin }' > "$build/guard_${label}_$corner.change"
+  done
+  fast=$(cat "$build/guard_${label}_fast.change")
+  slow=$(cat "$build/guard_${label}_slow.change")
+  echo "landing eco: $label timing, setup $setup ns, hold $hold ns; routed nets' wire $wire um (release 1.1 $reference um); largest clock arrival change $fast, $slow"
+  awk -v setup="$setup" -v hold="$hold" -v margin=$hold_margin 'BEGIN { exit !(setup >= 0 && hold >= margin) }'
+}
+
 # The scope is fixed before the first round, by query on the final layout
 # (make landing-scope); the ECO routes no net outside it.
 expected=$(sed -n 's/^# layout sha256 //p' "$scope")
@@ -32,6 +79,8 @@ if [ -z "$expected" ] || [ "$expected" != "$actual" ]; then
 fi
 grep -v '^#' "$scope" | awk '{ print $1 }' | sort -u > "$build/landing_scope_nets.txt"
 echo "landing eco: scope of $(wc -l < "$build/landing_scope_nets.txt") nets"
+
+timing "$build/final.def" "$build/eco" final
 
 current=$build/final.def
 reports=$build/landing_0.rpt
@@ -75,6 +124,13 @@ for round in $(seq 1 $rounds); do
   python3 flow/landing_def.py splice "$current" "$build/landing_routed.def" "$nets" "$build/landing_$round.def"
   rm -f "$build/landing_scratch.def" "$build/landing_routed.def"
   rule_report "$build/landing_$round.def" "$build/landing_$round.rpt"
+  EXTRACT_DEF=$build/landing_$round.def EXTRACT_NAME=landing_round_$round \
+    $LAYOUT -log "$build/landing_extract_$round.log" flow/landing_extract.tcl > /dev/null
+  timing "$build/landing_$round.def" "$build/landing_round_$round" "round_$round"
+  rm -f "$build"/landing_round_"$round"*.spef
+  sort -u "$build/landing_nets.txt" "$nets" > "$build/landing_nets_so_far.txt"
+  timed=ok
+  guard "round_$round" "$build/landing_nets_so_far.txt" || timed=failed
 
   # A round stands only if it lowers the rule report's counts and its route
   # kept the trunk rule's spacing everywhere; otherwise the layout before it
@@ -82,8 +138,8 @@ for round in $(seq 1 $rounds); do
   # repeat it.
   before=$(rule_count "$report") || { echo "landing eco: no counts in $report"; exit 1; }
   after=$(rule_count "$build/landing_$round.rpt") || { echo "landing eco: no counts in $build/landing_$round.rpt"; exit 1; }
-  if [ "$places" != "taper places: 0" ] || [ "$after" -ge "$before" ]; then
-    echo "landing eco: round $round set aside ($before shapes before, $after after, $places); the layout of round $((round - 1)) stands"
+  if [ "$places" != "taper places: 0" ] || [ "$after" -ge "$before" ] || [ "$timed" != ok ]; then
+    echo "landing eco: round $round set aside ($before shapes before, $after after, $places, timing guard $timed); the layout of round $((round - 1)) stands"
     break
   fi
   current=$build/landing_$round.def
@@ -100,5 +156,12 @@ echo "landing eco: check route, $check"
 if [ "$check" != "taper places: 0" ]; then
   rm -f "$build/landing.odb" "$build/landing.def"
   echo "landing eco: the check route wrote trunk wire as TAPER"
+  exit 1
+fi
+
+timing "$build/landing.def" "$build/landing" landing
+if ! guard landing "$build/landing_nets.txt"; then
+  rm -f "$build/landing.odb" "$build/landing.def"
+  echo "landing eco: the landing layout fails the timing guard"
   exit 1
 fi
