@@ -19,11 +19,14 @@ FLOW_COMMON := flow/setup.tcl flow/geometry.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 all: place
 
 # Each stage keeps a sum of its inputs' contents, rewritten only when they
-# change, so a stage reruns only when an input's content does.
+# change, so a stage reruns only when an input's content does. The new sum
+# goes to a file of its own, since CI runs several make commands on one build
+# folder at once.
 define input_sum
 	@mkdir -p $(BUILD)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	  sha256sum $(1) > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -72,7 +75,7 @@ check: $(BUILD)/placed.odb
 
 # sign-off's early checks on the placed layout
 early: $(BUILD)/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/placed.def
 
 # clock tree, with repair at the slow and fast corners
 $(BUILD)/cts.sum: $(BUILD)/placed.odb $(SRAM_VIEWS) $(FAST_VIEWS) force
