@@ -27,6 +27,7 @@ rtl=(rtl/vp8_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/vp8_pkg.sv$'))
 
 summary=()
 failed=0
+threads=${THREADS:-4}
 for view in rtl netlist; do
   if [ "$view" = rtl ]; then
     sources=("${rtl[@]}")
@@ -35,7 +36,7 @@ for view in rtl netlist; do
   fi
   log=$build/$view.log
   poppy sim --top reset_x_check --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
-    --threads 4 --cache "$build/poppy_$view" \
+    --threads "$threads" --build-threads "$threads" --cache "$build/poppy_$view" \
     "${models[@]}" "${sources[@]}" scripts/reset_x_check.sv > "$log" 2>&1
   status=$?
   grep -E 'after reset|while its reset' "$log" | head -n 5 | sed "s/^/$view: /"

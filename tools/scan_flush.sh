@@ -33,8 +33,9 @@ fi
 [ -s "$build/chains.args" ] || fail "no chain lengths in $build/chains.args"
 
 # shift simulation, four-state, from an unknown start
+threads=${THREADS:-4}
 poppy sim --top scan_flush --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
-  --threads 4 --cache "$build/poppy" \
+  --threads "$threads" --build-threads "$threads" --cache "$build/poppy" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

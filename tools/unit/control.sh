@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# usage: tools/unit/control.sh [seed ...]
+# usage: [THREADS=N] tools/unit/control.sh [seed ...]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/control
 seeds=("$@")
+threads=${THREADS:-4}
 if [ ${#seeds[@]} -eq 0 ]; then
   seeds=(1 2 3 4)
 fi
@@ -38,14 +39,14 @@ record() {
 # poppy, four-state, with the design's registers drawn at random
 for seed in "${seeds[@]}"; do
   log=$build/poppy_seed$seed.log
-  poppy sim --top control_tb --seed "$seed" "+seed=$seed" \
+  poppy sim --top control_tb --seed "$seed" "+seed=$seed" --threads "$threads" --build-threads "$threads" \
     --two-state=random:"$seed" --two-state-module apb_regs --two-state-module cfg_sync \
     --two-state-module reset_sync "${sources[@]}" > "$log" 2>&1
   record "poppy seed $seed" "$log" $?
 done
 
 # verilator, registers drawn at random
-verilator --binary --timing -j 4 --top-module control_tb -Mdir "$build/verilator" -o control_tb \
+verilator --binary --timing -j "$threads" --top-module control_tb -Mdir "$build/verilator" -o control_tb \
   -Wno-fatal -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD -Wno-INITIALDLY --x-initial unique --x-assign unique \
   "${sources[@]}" > "$build/verilator_build.log" 2>&1
 if [ $? -ne 0 ]; then

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tools/unit/mv_pred.sh [sim|synth] [seed ...]
+# usage: [THREADS=N] tools/unit/mv_pred.sh [sim|synth] [seed ...]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,6 +8,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mode=${1:-sim}
 [ $# -gt 0 ] && shift
 seeds=${*:-1 2 3}
+threads=${THREADS:-4}
 mkdir -p "$build"
 
 rtl="$root/rtl/vp8_pkg.sv $root/rtl/clock_gate.sv $root/rtl/sram_sp.sv $root/rtl/mv_candidates.sv
@@ -60,11 +61,11 @@ record() {
 
 for seed in $seeds; do
   log=$build/poppy_$seed.log
-  poppy sim -f "$list" --top tb_mv_pred --seed "$seed" --threads 4 > "$log" 2>&1
+  poppy sim -f "$list" --top tb_mv_pred --seed "$seed" --threads "$threads" --build-threads "$threads" > "$log" 2>&1
   record "poppy seed $seed" $? "$log"
 done
 
-verilator --binary --timing -j 8 --top-module tb_mv_pred --timescale 1ns/1ps -Mdir "$build/verilator" \
+verilator --binary --timing -j "$threads" --top-module tb_mv_pred --timescale 1ns/1ps -Mdir "$build/verilator" \
   -o tb_mv_pred --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -f "$list" \
   > "$build/verilator_build.log" 2>&1
 if [ $? -ne 0 ]; then

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tools/unit/pred_path.sh [sim|synth] [lanes ...]
+# usage: [THREADS=N] tools/unit/pred_path.sh [sim|synth] [lanes ...]
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,6 +8,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mode=${1:-sim}
 [ $# -gt 0 ] && shift
 lanes=${*:-4 8 12}
+threads=${THREADS:-4}
 mkdir -p "$build"
 
 rtl="$root/rtl/vp8_pkg.sv $root/rtl/clock_gate.sv $root/rtl/sram_sp.sv $root/rtl/sync_fifo.sv
@@ -37,7 +38,7 @@ fi
 status=0
 for count in $lanes; do
   log=$build/poppy_$count.log
-  if poppy sim +define+FUNCTIONAL -G LANES=$count --top pred_path_tb --seed $count --threads 4 \
+  if poppy sim +define+FUNCTIONAL -G LANES=$count --top pred_path_tb --seed $count --threads $threads --build-threads $threads \
       $rtl $models $bench > "$log" 2>&1; then
     echo "poppy lanes $count: pass"
   else
@@ -48,7 +49,7 @@ for count in $lanes; do
 
   work=$build/verilator_$count
   log=$build/verilator_$count.log
-  if verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -GLANES=$count \
+  if verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -GLANES=$count \
       --top-module pred_path_tb -Mdir "$work" $rtl $models $bench > "$work.build.log" 2>&1 \
       && "$work/Vpred_path_tb" +verilator+seed+$count > "$log" 2>&1 && grep -q '^PASS' "$log"; then
     echo "verilator lanes $count: pass"

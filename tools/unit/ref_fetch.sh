@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/unit/ref_fetch.sh [poppy|verilator|both] [test ...]
+# usage: [THREADS=N] tools/unit/ref_fetch.sh [poppy|verilator|both] [test ...]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,6 +9,7 @@ which_sim=${1:-both}
 shift || true
 tests=${*:-"hits invalidate frames outstanding errors evict replace conflict edges reset random"}
 seeds=${SEEDS:-"1 2"}
+threads=${THREADS:-4}
 work=${WORK:-build/ref_fetch}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -43,7 +44,7 @@ run_one() {
 }
 
 if [ "$which_sim" = verilator ] || [ "$which_sim" = both ]; then
-  if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  if ! verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
       --top-module ref_fetch_tb -Mdir "$work/verilator" -o sim -f "$list" > "$work/verilator.log" 2>&1; then
     echo "FAIL verilator build (log $work/verilator.log)"
     failed=$((failed + 1))
@@ -61,7 +62,7 @@ if [ "$which_sim" = poppy ] || [ "$which_sim" = both ]; then
   for test in $tests; do
     for seed in $seeds; do
       run_one "poppy $test seed $seed" "$work/poppy_${test}_$seed.log" \
-        poppy sim -f "$list" --top ref_fetch_tb --seed "$seed" --threads 4 --cache "$work/poppy_cache" \
+        poppy sim -f "$list" --top ref_fetch_tb --seed "$seed" --threads "$threads" --build-threads "$threads" --cache "$work/poppy_cache" \
         "+test=$test" "+seed=$seed"
     done
   done

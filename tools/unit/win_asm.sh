@@ -1,11 +1,12 @@
 #!/bin/sh
-# usage: tools/unit/win_asm.sh [poppy|verilator|synth]... (default: poppy verilator)
+# usage: [THREADS=N] tools/unit/win_asm.sh [poppy|verilator|synth]... (default: poppy verilator)
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$root/build/win_asm}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+threads=${THREADS:-4}
 runs="test=hit test=stream test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4"
 mkdir -p "$work"
 cd "$root"
@@ -29,13 +30,13 @@ for step in ${*:-poppy verilator}; do
     poppy)
       for run in $runs; do
         log=$work/poppy_$(echo "$run" | tr -c 'a-z0-9\n' '_').log
-        poppy sim --top win_asm_tb --timescale 1ns/1ps +define+FUNCTIONAL -nospecify \
+        poppy sim --top win_asm_tb --timescale 1ns/1ps +define+FUNCTIONAL -nospecify --threads "$threads" --build-threads "$threads" \
           $models $sources +$(echo "$run" | sed 's/,/ +/g') >"$log" 2>&1 || true
         check "$log" "poppy $run"
       done
       ;;
     verilator)
-      verilator --binary --timing --assert -j 8 --top-module win_asm_tb --timescale 1ns/1ps -DFUNCTIONAL \
+      verilator --binary --timing --assert -j "$threads" --top-module win_asm_tb --timescale 1ns/1ps -DFUNCTIONAL \
         -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
         --Mdir "$work/obj_dir" -o win_asm_tb $models $sources >"$work/verilator_build.log" 2>&1
       for run in $runs; do
