@@ -38,7 +38,7 @@ cases_unchanged() {
   python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases
 }
 
-# Thread counts fit the 15 cores of the CI machine: beside the flow's 8, the
+# Thread counts fit the 15 cores of the CI machine. Beside the flow's 8 the
 # other steps take 3 and 2, and after it sign-off takes 10 and the rest 4.
 # signoff -j N can use a few more than N for a moment, because it starts a
 # wide tool run as soon as one core is free.
@@ -83,7 +83,7 @@ else
     fi
     step floorplan_check make THREADS=4 check
     step early make THREADS=4 early
-    step equivalence make EQCHECK_THREADS=4 equivalence
+    step equivalence make equivalence
   ) &
 
   step signoff_layout signoff run signoff/vp8_inter.toml -j 10 \
