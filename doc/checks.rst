@@ -327,3 +327,171 @@ The check exits with status 1, and its own lines are these:
 
 The layout tool that ``make check`` uses prints the same lines. The unchanged floorplan DEF passes, and the floorplan
 that the flow gave before the clock pins were moved to Metal4 fails on both clock pins and on nothing else.
+
+Continuous integration
+----------------------
+
+``make test`` runs ``scripts/ci.sh``, which ``.ci/run`` starts with ``THREADS=8`` on the CI machine (15 cores,
+47 GB). Each step writes its output to ``build/ci/NAME.log`` and prints one verdict line with ``PASS`` or ``FAIL``, its
+name and its time in seconds, followed by the last 20 lines of its log when it fails. A step that cannot run fails,
+and so does a step that leaves no verdict. The run exits non-zero when any step fails, and its last line gives the
+counts and the run's time.
+
+The steps run in groups side by side. Within a group they run in turn, and each group has a fixed number of cores.
+The steps that need no layout run beside the flow, and the checks of the final layout run after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Steps, in turn
+     - Cores
+     - Setting
+   * - Beside the flow
+     - ``flow`` (``make final``)
+     - 8
+     - ``THREADS``
+   * - Beside the flow
+     - ``cases_rebuilt``, ``signoff_function``
+     - 3
+     - ``signoff -j 3``
+   * - Beside the flow
+     - ``unit_control``, ``unit_mv_pred``, ``unit_pred_path``, ``unit_ref_fetch``, ``unit_win_asm``,
+       ``model_selftest``, ``checks_selftest``
+     - 2
+     - ``THREADS=2``, the simulator's threads and Verilator's build jobs
+   * - After the flow
+     - ``abstract``, ``abstract_check``, ``floorplan_check``, ``early``, ``equivalence``
+     - 4
+     - ``THREADS=4`` (``make early`` passes it to ``signoff -j``), and the equivalence target's own 4
+   * - After the flow
+     - ``signoff_layout``
+     - 10
+     - ``signoff -j 10``
+
+The counts add up to 13 beside the flow and 14 after it. Sign-off starts a tool run that wants several cores as soon
+as one core is free, so a sign-off step can use a few more cores than its ``-j`` for a moment. The sign-off layout
+checks end with timing audits that take one core each, which is why more cores than ten would gain little.
+
+Steps that run side by side never write the same file. Each sign-off run has its own output folder
+(``build/signoff/ci-function``, ``build/signoff/ci-layout``, and ``build/signoff/vp8_inter.early`` for
+``make early``), and each unit bench and the equivalence check has its own folder under ``build``. The make commands
+after the flow share ``build/vp8_inter``, where only ``abstract`` writes (in ``views`` and ``handoff``), and each of
+them recomputes the input sums of the flow's stages. Every make writes a new sum to a file of its own before comparing
+it with the stored one, so no make reads a sum that another is still writing. The case generator rewrites
+``tests/cases`` in place, and sign-off's bench reads those files, so ``cases_rebuilt`` runs before
+``signoff_function`` in one group.
+
+The steps after the flow run only when the flow passes. Otherwise each of them fails with ``not run: the flow failed``
+in its log, because their make targets would redo the failed stages side by side in one build folder.
+``abstract_check`` likewise fails without running when ``abstract`` fails, so that it never judges an older abstract.
+
+Run on a clean clone
+~~~~~~~~~~~~~~~~~~~~
+
+CI was run once in full at commit dbbf21d, on a fresh clone with ``build`` linked to an empty folder, by
+``env HOME=$(mktemp -d) .ci/run``. The later commits change no step, and ``scripts/ci.sh`` only lost a thread count
+for the equivalence check that equalled the target's own. Every step passed. The flow and the sign-off layout checks
+after it make up the whole time, since every other step ended while one of them was still running. The aim of 30
+minutes is not met, because the flow alone takes 32 minutes. The per-step times of the sequential script were not
+kept, so only the totals can be compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Run
+     - Time (s)
+   * - steps in turn
+     - last CI run before this change
+     - 5,171
+   * - steps in groups side by side
+     - clean clone at dbbf21d
+     - 2,646
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - ``cases_rebuilt``
+     - 8
+   * - ``signoff_function``
+     - 431
+   * - ``unit_control``
+     - 28
+   * - ``unit_mv_pred``
+     - 33
+   * - ``unit_pred_path``
+     - 223
+   * - ``unit_ref_fetch``
+     - 291
+   * - ``unit_win_asm``
+     - 22
+   * - ``model_selftest``
+     - 0
+   * - ``checks_selftest``
+     - 10
+   * - ``flow``
+     - 1,906
+   * - ``abstract``
+     - 3
+   * - ``abstract_check``
+     - 0
+   * - ``floorplan_check``
+     - 3
+   * - ``early``
+     - 143
+   * - ``equivalence``
+     - 191
+   * - ``signoff_layout``
+     - 740
+   * - whole run
+     - 2,646
+
+The machine's busy cores and memory in use were sampled every 5 s during the run. Beside the flow the busy cores
+averaged 4.7 and reached 14.3, with at most 9.2 GB in use. After the flow they averaged 7.9 and reached all 15 in 3 of
+148 samples, with at most 18.2 GB in use.
+
+A failing step
+~~~~~~~~~~~~~~
+
+The parallel form was seen to fail on a copy of the branch at commit 0069c07, whose build folder held the flow results
+of the clean-clone run (the flow step then only wrote the GDS and picture again). In the copy, the control bench's
+counter reference in ``tests/unit/control/control_tb.sv`` counted every header error twice:
+
+.. code-block:: text
+
+   hdr_error_model <= hdr_error_model + 16'(ev_hdr_error) * 16'd2;
+
+Every run of the bench then stopped at
+``check failed: counters after traffic: ERROR_COUNT 0008000b, expected 0010000b``, and ``.ci/run`` exited with status
+2 (make's, for a failed ``make test``). The other 15 steps ran to the end and passed. The verdict lines, without the
+eight lines below ``unit_control`` that name each failed run, were:
+
+.. code-block:: text
+
+   PASS  cases_rebuilt  8 s
+   FAIL  unit_control  26 s (build/ci/unit_control.log)
+         control: 0 passed, 8 failed
+   PASS  flow  36 s
+   PASS  unit_mv_pred  34 s
+   PASS  unit_pred_path  194 s
+   PASS  signoff_function  427 s
+   PASS  unit_ref_fetch  285 s
+   PASS  unit_win_asm  23 s
+   PASS  model_selftest  1 s
+   PASS  checks_selftest  9 s
+   PASS  abstract  3 s
+   PASS  abstract_check  1 s
+   PASS  floorplan_check  3 s
+   PASS  early  148 s
+   PASS  equivalence  172 s
+   PASS  signoff_layout  754 s
+   failed: unit_control
+   15 passed, 1 failed, 1326 s
+
+A failed flow and a group killed part of the way through were tried only with stand-in commands for make, sign-off
+and the benches. After the failed flow the six steps that follow it failed as not run, the killed group's remaining
+steps failed with no verdict, and both runs failed.
