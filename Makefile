@@ -130,7 +130,7 @@ SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 # counts on the final layout again, with the nets of its scope, while every
 # other net holds still.
 LANDING_SCRIPTS := flow/landing_eco.sh flow/landing_def.py flow/landing_route.tcl flow/landing_eco.tcl \
-	flow/landing_windows.tcl flow/landing_scope.tcl flow/landing_scope.txt flow/reserved_eco.tcl \
+	flow/landing_windows.tcl flow/landing_scope.tcl flow/landing_scope.txt flow/landing_cut.txt flow/reserved_eco.tcl \
 	flow/final_timing.tcl flow/landing_extract.tcl flow/landing_timing.tcl constraints/$(DESIGN).shift.sdc \
 	scripts/rule_report.tcl tools/taper_places.sh
 

@@ -438,38 +438,62 @@ with counted shapes, 17 blockers and 22 neighbours. The frozen table's rerouted-
 Rounds. ``flow/landing_eco.sh`` runs up to four rounds. Each round reads the last rule report, which prints every
 offender (``RULE_SHOWN=all``), and routes again the nets that it names together with the scope's blockers of their
 landings; from the second round on, with few landings left, the scope's neighbours of those landings are routed too.
-A net with a counted shape outside the scope stops the stage. ``flow/landing_def.py hold`` writes a scratch DEF in
-which those nets have no wiring and every other signal net is a special net whose wires, vias and patches are fixed
-shapes, so the router cannot move them, and lists the held nets that had the trunk rule. ``flow/landing_route.tcl``
-reads it and lays routing obstructions:
+A net with a counted shape outside the scope stops the stage. These nets are routed whole, in a scratch DEF written by
+``flow/landing_def.py hold``, in which they have no wiring and every other signal net is a special net whose wires,
+vias and patches are fixed shapes, so the router cannot move them; the held nets that had the trunk rule are listed.
+
+A net listed in ``flow/landing_cut.txt`` keeps its wiring instead. Only the wiring below Metal4 that joins each of its
+counted shapes, directly or through other wires, patches and vias below Metal4, and the Via3 cuts from it up to
+Metal4, is taken off (``landing_def.py cut``), and a second step routes those landings alone, on the layout that the
+whole routes left, in a scratch DEF where the listed nets keep their wiring as routable nets and every other net is
+held. It runs without global routing, so that the router only closes the opens, and its trunk on Metal4 and Metal5,
+with the delays to its branches, stays as it was. The list holds ``clknet_0__001233_``: routed whole in run 10, it
+grew by 776 um, and one of its branches then clocked the reader's ``fill_entry`` flops 0.2 ns later, which missed
+hold at the fast corner. A cut landing that the router leaves with a violation is not spliced, so its net keeps the
+wiring it had.
+
+``flow/landing_route.tcl`` lays routing obstructions:
 
 * beside each landing counted so far, on the counted shape's layer, on the side where the shape leaves its pin, from
   where a minimum-area landing on a cut at the pin's edge would end plus the spacing (the cut and its end enclosure
   from the technology's default via onto that layer), 2 um long and across the pin, cut back where it would cover a
-  pin of another net routed in the round; other counted shapes get an obstruction over the shape, and trunk wires near
+  pin of another net routed in the step; other counted shapes get an obstruction over the shape, and trunk wires near
   a reserved strip get the reserved ECO's window;
 * over each Metal4 and Metal5 wire and via landing of a held trunk-rule net, grown by the rule's spacing: a special
   net keeps no non-default rule, and a routed wire written as TAPER keeps no spacing to a blockage (one stood 10 nm
-  from a blockage in a trial), so the grown shape keeps every routed wire at the held trunk's double spacing;
-* over each reserved Metal5 strip, widened the same way, so that a routed wire keeps double spacing from its tracks.
+  from a blockage in a trial), so the grown shape keeps every routed wire at the held trunk's double spacing. For the
+  cut landings only the shapes within 10 um of a counted shape are grown, and only those that stay a layer's spacing
+  clear of the wiring that the cut nets keep, which already lies at the rule's spacing from them and which a grown
+  shape would make the router rip up;
+* over each reserved Metal5 strip, widened the same way for the whole routes, so that a routed wire keeps double
+  spacing from its tracks, and as it is for the cut landings, whose kept wiring already keeps it.
 
 The routed nets run on Metal4 and Metal5 alone (``-bottom_routing_layer``), and below them only to reach their pins,
 so that a landing's stack ends on its pin. The detailed router stops after ten passes, because a violation that it
 cannot settle otherwise makes it rip up and lead round every routed net for dozens of passes. A violation between a
-routed net and other wiring stops the stage (those among the fixed shapes belong to the scratch layout, and those
-against an obstruction go with it). ``tools/taper_places.sh`` reads from the route's log the places at which the router
-could not keep a routed net's double spacing and wrote its wire there as TAPER. The routed nets' wiring is spliced
-into the layout (``landing_def.py splice``) and the rule report reads it. A round stands only if it lowers the sum of
-the report's four counts and its route wrote no TAPER place; otherwise the layout before it is the ECO's and the rounds
-end, since a round on the same layout would repeat it.
+whole-routed net and other wiring stops the stage (those among the fixed shapes belong to the scratch layout, and
+those against an obstruction go with it). ``tools/taper_places.sh`` reads from each step's log the places at which
+the router could not keep a routed net's double spacing and wrote its wire there as TAPER. The routed nets' wiring is
+spliced into the layout (``landing_def.py splice``) and the rule report reads it.
+
+Timing guard. Each round's layout is extracted (``flow/landing_extract.tcl``) and timed by ``flow/landing_timing.tcl``
+in four sessions, one for each corner and mode (slow and fast, func and shift), since a session with both corners
+mixes a generated clock's latency. The guard line gives the worst setup at the slow corner and the worst hold at the
+fast one over both modes, the wire length of the nets routed so far against release 1.1's, and the largest change of
+a register's clock arrival against release 1.1 at each corner. The guard fails on negative setup or on hold below
+5 ps: the flow's hold read 1 ps below sign-off's on release 1.1 (+0.098 against +0.099 ns) and 7 ps below it on run
+10's landing ECO (-0.010 against -0.003 ns), and single endpoints differed by up to 2 ps on run 07's layout. A round
+stands only if it lowers the sum of the report's four counts, no step wrote a TAPER place and the guard passes;
+otherwise the layout before it is the ECO's and the rounds end, since a round on the same layout would repeat it.
 
 Check. ``flow/landing_eco.tcl`` reads the spliced layout in a new session. The detailed router must find nothing to
 mend on it and no antenna violation may be left; ``landing_def.py moved`` then compares every net's wiring after that
 route with the spliced layout, and the stage fails on any change, such as a held trunk wire written as TAPER where a
 routed wire took its double spacing (on run 09's layout it names 9 nets and 13 added TAPER statements), and when the
-check route's log gives any TAPER place. The layout is saved as ``landing.odb`` and ``landing.def`` and timed as the
-route stage's last timing. The rounds run at four threads whatever ``THREADS`` is, because the router repeats its
-result only at a fixed thread count.
+check route's log gives any TAPER place. The layout is saved as ``landing.odb`` and ``landing.def``, timed as the
+route stage's last timing, and judged by the timing guard; a layout that fails the guard is deleted and the stage
+fails. The rounds run at four threads whatever ``THREADS`` is, because the router repeats its result only at a fixed
+thread count.
 
 ``signoff/vp8_inter_eco.toml`` signs the ECO off with the same limits and sources as the release configuration, which
 share ``signoff/vp8_inter.design.toml``. Its frozen table starts from ``final.def`` and keeps the ports, netlist, clock

@@ -1,11 +1,18 @@
 """DEF steps of the landing ECO.
 
-hold SOURCE NETS SCRATCH TECH_LEF RULES: SCRATCH is SOURCE with the wiring
-of the nets listed in NETS removed, and every other signal net moved to the
-special nets with its wires, vias and patches as fixed shapes, so that the
-router routes the listed nets alone around wiring that holds still. A special
-net keeps no non-default rule, so RULES lists each held net that had one,
-with the rule's name, for the routing session to keep its spacing.
+hold SOURCE NETS SCRATCH TECH_LEF RULES [KEPT]: SCRATCH is SOURCE with the
+wiring of the nets listed in NETS removed, and every other signal net but
+those listed in KEPT moved to the special nets with its wires, vias and
+patches as fixed shapes, so that the router routes the listed nets alone
+around wiring that holds still. A special net keeps no non-default rule, so
+RULES lists each held net that had one, with the rule's name, for the
+routing session to keep its spacing.
+
+cut SOURCE SHAPES TARGET TECH_LEF: TARGET is SOURCE without the wiring that
+joins each counted shape listed in SHAPES (net, layer and corners in
+microns) below Metal4: its wires, patches and vias there, directly or
+through each other, and the vias from them up to Metal4. The router then
+closes those opens alone, and the rest of each net stays as it was.
 
 splice SOURCE ROUTED NETS TARGET: TARGET is SOURCE with the wiring of the
 listed nets taken from ROUTED.
@@ -116,6 +123,85 @@ def fixed_shapes(block, widths, dbu):
     return header, rects, vias
 
 
+def metal_number(layer):
+    match = re.match(r"Metal(\d)$", layer)
+    return int(match.group(1)) if match else None
+
+
+def via_boxes(tech_lef, dbu):
+    """Each via of the technology LEF, as its metal boxes by metal number."""
+    boxes = {}
+    name = layer = None
+    for line in read_lines(tech_lef):
+        match = re.match(r"^\s*VIA\s+(\S+)", line, re.IGNORECASE)
+        if match and not re.match(r"^\s*VIARULE", line, re.IGNORECASE):
+            name, layer = match.group(1), None
+            boxes[name] = {}
+            continue
+        if name is None:
+            continue
+        if re.match(rf"^\s*END\s+{re.escape(name)}\s*$", line):
+            name = None
+            continue
+        match = re.match(r"^\s*LAYER\s+(\S+)\s*;", line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = re.match(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if match and layer and metal_number(layer):
+            boxes[name].setdefault(metal_number(layer), []).append(
+                tuple(round(float(value) * dbu) for value in match.groups()))
+    return boxes
+
+
+def touch(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def routing_statements(block):
+    """A net's header text and its routing statements."""
+    text = " ".join(line.strip() for line in block).rstrip(";").strip()
+    parts = re.split(r"\+ ROUTED |\bNEW ", text)
+    return parts[0], [part.strip() for part in parts[1:]]
+
+
+def landing_statements(block, shapes, widths, dbu, vias):
+    """Indices of the routing statements that make up the landings of the
+    given shapes: everything below Metal4 connected to a shape, and the vias
+    from it up to Metal4."""
+    _, statements = routing_statements(block)
+    items = []
+    for index, statement in enumerate(statements):
+        _, rects, placed = fixed_shapes(["- net + ROUTED " + statement + " ;"], widths, dbu)
+        for layer, x1, y1, x2, y2 in rects:
+            items.append((index, metal_number(layer), {metal_number(layer): [(x1, y1, x2, y2)]}))
+        for layer, via, x, y in placed:
+            bottom = metal_number(layer)
+            if via not in vias or not via.startswith(f"Via{bottom}"):
+                raise SystemExit(f"landing def: via {via} on {layer} of {block_name(block)} not read")
+            items.append((index, bottom, {number: [(x + a, y + b, x + c, y + d) for a, b, c, d in boxes]
+                                          for number, boxes in vias[via].items()}))
+    below = [item for item in items if item[1] is not None and item[1] <= 3]
+    found = set()
+    for layer, rect in shapes:
+        seeds = [number for number, item in enumerate(below)
+                 if any(touch(box, rect) for box in item[2].get(metal_number(layer), []))]
+        if not seeds:
+            raise SystemExit(f"landing def: no wiring of {block_name(block)} at the counted shape {layer} {rect}")
+        todo = [number for number in seeds if number not in found]
+        found.update(todo)
+        while todo:
+            boxes = below[todo.pop()][2]
+            for number, item in enumerate(below):
+                if number in found:
+                    continue
+                if any(touch(first, second) for metal in set(boxes) & set(item[2]) if metal <= 3
+                       for first in boxes[metal] for second in item[2][metal]):
+                    found.add(number)
+                    todo.append(number)
+    return {below[number][0] for number in found}
+
+
 def unrouted(block):
     """A net's lines without its routing."""
     routing = next((index for index, line in enumerate(block) if "+ ROUTED" in line), None)
@@ -125,9 +211,10 @@ def unrouted(block):
     return block[:routing] + ([first] if first.strip() else []) + ["      ;"]
 
 
-def hold(source, nets_file, scratch, tech_lef, rules_file):
+def hold(source, nets_file, scratch, tech_lef, rules_file, kept_file=None):
     lines = read_lines(source)
     targets = set(read_lines(nets_file)) - {""}
+    regular = set(read_lines(kept_file)) - {""} if kept_file else set()
     dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
                    for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
     widths = layer_widths(tech_lef)
@@ -135,7 +222,7 @@ def hold(source, nets_file, scratch, tech_lef, rules_file):
     special_start, special_end = section(lines, "SPECIALNETS")
     blocks = net_blocks(lines, net_start, net_end)
     names = {block_name(block) for block in blocks}
-    missing = targets - names
+    missing = (targets | regular) - names
     if missing:
         raise SystemExit(f"landing def: nets not in {source}: {' '.join(sorted(missing))}")
 
@@ -146,6 +233,9 @@ def hold(source, nets_file, scratch, tech_lef, rules_file):
     for block in blocks:
         if block_name(block) in targets:
             kept.append(unrouted(block))
+            continue
+        if block_name(block) in regular:
+            kept.append(block)
             continue
         header, rects, vias = fixed_shapes(block, widths, dbu)
         if not rects and not vias:
@@ -186,6 +276,43 @@ def hold(source, nets_file, scratch, tech_lef, rules_file):
         stream.write("".join(line + "\n" for line in rules))
     print(f"landing def: {len(targets)} nets to route, {len(held)} nets held as fixed shapes, "
           f"{len(rules)} of them with a non-default rule, {odd} slivers grown by one grid step")
+
+
+def cut(source, shapes_file, target, tech_lef):
+    lines = read_lines(source)
+    dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
+                   for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+    if dbu != 1000:
+        raise SystemExit(f"landing def: {source} has {dbu} units a micron, 1000 expected")
+    shapes = {}
+    for line in read_lines(shapes_file):
+        if line.strip():
+            name, layer, *corners = line.split()
+            shapes.setdefault(name, []).append((layer, tuple(round(float(value) * dbu) for value in corners)))
+    widths = layer_widths(tech_lef)
+    vias = via_boxes(tech_lef, dbu)
+    start, end = section(lines, "NETS")
+    output = lines[:start + 1]
+    removed = 0
+    found = set()
+    for block in net_blocks(lines, start, end):
+        name = block_name(block)
+        if name in shapes:
+            dropped = landing_statements(block, shapes[name], widths, dbu, vias)
+            statements = [statement for index, statement in enumerate(routing_statements(block)[1]) if index not in dropped]
+            if not statements:
+                raise SystemExit(f"landing def: {name} would keep no wiring")
+            block = (unrouted(block)[:-1] + ["      + ROUTED " + statements[0]]
+                     + ["      NEW " + statement for statement in statements[1:]] + ["      ;"])
+            removed += len(dropped)
+            found.add(name)
+        output += block
+    output += lines[end:]
+    if set(shapes) - found:
+        raise SystemExit(f"landing def: nets not in {source}: {' '.join(sorted(set(shapes) - found))}")
+    with open(target, "w") as stream:
+        stream.write("\n".join(output))
+    print(f"landing def: {removed} routing statements of {len(found)} nets' counted shapes removed into {target}")
 
 
 def splice(source, routed, nets_file, target):
@@ -234,11 +361,14 @@ def moved(before, after):
 
 
 if __name__ == "__main__":
-    if sys.argv[1:2] == ["hold"] and len(sys.argv) == 7:
+    if sys.argv[1:2] == ["hold"] and len(sys.argv) in (7, 8):
         hold(*sys.argv[2:])
+    elif sys.argv[1:2] == ["cut"] and len(sys.argv) == 6:
+        cut(*sys.argv[2:])
     elif sys.argv[1:2] == ["splice"] and len(sys.argv) == 6:
         splice(*sys.argv[2:])
     elif sys.argv[1:2] == ["moved"] and len(sys.argv) == 4:
         moved(*sys.argv[2:])
     else:
-        raise SystemExit("usage: landing_def.py hold SOURCE NETS SCRATCH TECH_LEF RULES | splice SOURCE ROUTED NETS TARGET | moved BEFORE AFTER")
+        raise SystemExit("usage: landing_def.py hold SOURCE NETS SCRATCH TECH_LEF RULES [KEPT] | cut SOURCE SHAPES TARGET TECH_LEF | "
+                         "splice SOURCE ROUTED NETS TARGET | moved BEFORE AFTER")

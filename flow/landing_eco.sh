@@ -101,28 +101,71 @@ for round in $(seq 1 $rounds); do
     exit 1
   fi
   # The nets with shapes and the nets of the scope that block their landings
-  # are routed. In the first round the scope's trunk-rule neighbours are
-  # held with their spacing (flow/landing_route.tcl); in a later one, with
-  # few landings left, the neighbours of those landings are routed as well.
+  # are routed whole. In the first round the scope's trunk-rule neighbours
+  # are held with their spacing (flow/landing_route.tcl); in a later one,
+  # with few landings left, the neighbours of those landings are routed
+  # whole as well. A net listed in flow/landing_cut.txt keeps its wiring
+  # instead, and only the wiring below Metal4 joined to each of its counted
+  # shapes is routed again, so that its trunk, and with it the delay to its
+  # branches, stays as it was.
   if [ "$round" -eq 1 ]; then
     reasons=blocker
   else
     reasons="blocker|spacing"
   fi
-  grep -v '^#' "$scope" | awk -v reasons="^($reasons)\$" 'NR == FNR { shape[$1] = 1; next } ($2 ~ reasons && $3 in shape) { print $1 }' \
-    "$offenders" - | cat - "$offenders" | sort -u > "$nets"
-  echo "landing eco: round $round, $(wc -l < "$offenders") nets with shapes, $(wc -l < "$nets") nets routed"
+  whole=$build/landing_whole_$round.txt
+  landings=$build/landing_landings_$round.txt
+  grep -v '^#' flow/landing_cut.txt | awk '{ print $1 }' | sort -u > "$build/landing_cut_nets.txt"
+  { grep -v '^#' "$scope" | awk -v reasons="^($reasons)\$" 'NR == FNR { shape[$1] = 1; next } ($2 ~ reasons && $3 in shape) { print $1 }' \
+      "$offenders" -
+    cat "$offenders"; } | sort -u | { grep -vxF -f "$build/landing_cut_nets.txt" || true; } > "$whole"
+  sort -u "$whole" "$offenders" > "$nets"
+  { grep -E '^  (segment|via|patch) of \S+ Metal[123] ' "$report" || true; } | tr -d '(),' \
+    | awk 'FILENAME == ARGV[1] { whole[$1] = 1; next } !($3 in whole) { print $3, $4, $5, $6, $7, $8 }' "$whole" - > "$landings"
+  echo "landing eco: round $round, $(wc -l < "$offenders") nets with shapes, $(wc -l < "$nets") nets routed," \
+    "$(wc -l < "$whole") of them whole"
 
-  python3 flow/landing_def.py hold "$current" "$nets" "$build/landing_scratch.def" "$tech_lef" \
-    "$build/landing_held_rules.txt"
-  LANDING_SCRATCH=$build/landing_scratch.def LANDING_NETS=$nets LANDING_HELD_RULES=$build/landing_held_rules.txt \
-    LANDING_REPORTS="$reports" LANDING_DRC=$build/landing_drc_$round.rpt \
-    LANDING_ROUTED=$build/landing_routed.def \
-    $LAYOUT -log "$build/landing_route_$round.log" flow/landing_route.tcl > /dev/null
-  places=$($TAPER_PLACES "$build/landing_route_$round.log")
-  echo "landing eco: round $round, $places"
-  python3 flow/landing_def.py splice "$current" "$build/landing_routed.def" "$nets" "$build/landing_$round.def"
-  rm -f "$build/landing_scratch.def" "$build/landing_routed.def"
+  # nets routed whole, then the cut landings on that layout, each step in a
+  # scratch layout where every other net holds still
+  places=0
+  layout=$current
+  : > "$build/landing_closed_$round.txt"
+  for step in whole cut; do
+    if [ "$step" = whole ]; then
+      listed=$whole
+      [ -s "$listed" ] || continue
+      python3 flow/landing_def.py hold "$layout" "$whole" "$build/landing_scratch.def" "$tech_lef" \
+        "$build/landing_held_rules.txt"
+    else
+      listed=$build/landing_cut_$round.txt
+      awk '{ print $1 }' "$landings" | sort -u > "$listed"
+      [ -s "$listed" ] || continue
+      python3 flow/landing_def.py cut "$layout" "$landings" "$build/landing_cut.def" "$tech_lef"
+      python3 flow/landing_def.py hold "$build/landing_cut.def" /dev/null "$build/landing_scratch.def" "$tech_lef" \
+        "$build/landing_held_rules.txt" "$listed"
+      rm -f "$build/landing_cut.def"
+    fi
+    LANDING_SCRATCH=$build/landing_scratch.def LANDING_NETS=$listed LANDING_HELD_RULES=$build/landing_held_rules.txt \
+      LANDING_REPORTS="$reports" LANDING_DRC=$build/landing_drc_${round}_$step.rpt \
+      LANDING_ROUTED=$build/landing_routed.def LANDING_COMPLETE=$([ $step = cut ] && echo 1 || echo 0) \
+      LANDING_FAILED=$build/landing_failed_$round.txt \
+      $LAYOUT -log "$build/landing_route_${round}_$step.log" flow/landing_route.tcl > /dev/null
+    count=$($TAPER_PLACES "$build/landing_route_${round}_$step.log")
+    echo "landing eco: round $round, $step, $count"
+    places=$((places + ${count#taper places: }))
+    if [ "$step" = cut ]; then
+      grep '^landing route: .* cut landings left as they were' "$build/landing_route_${round}_$step.log"
+      sort -u "$build/landing_failed_$round.txt" | comm -23 "$listed" - > "$build/landing_closed_$round.txt"
+      listed=$build/landing_closed_$round.txt
+      [ -s "$listed" ] || continue
+    fi
+    python3 flow/landing_def.py splice "$layout" "$build/landing_routed.def" "$listed" "$build/landing_${round}_$step.def"
+    rm -f "$build/landing_scratch.def" "$build/landing_routed.def"
+    layout=$build/landing_${round}_$step.def
+  done
+  sort -u "$whole" "$build/landing_closed_$round.txt" > "$nets"
+  cp "$layout" "$build/landing_$round.def"
+  places="taper places: $places"
   rule_report "$build/landing_$round.def" "$build/landing_$round.rpt"
   EXTRACT_DEF=$build/landing_$round.def EXTRACT_NAME=landing_round_$round \
     $LAYOUT -log "$build/landing_extract_$round.log" flow/landing_extract.tcl > /dev/null
@@ -139,7 +182,8 @@ for round in $(seq 1 $rounds); do
   before=$(rule_count "$report") || { echo "landing eco: no counts in $report"; exit 1; }
   after=$(rule_count "$build/landing_$round.rpt") || { echo "landing eco: no counts in $build/landing_$round.rpt"; exit 1; }
   if [ "$places" != "taper places: 0" ] || [ "$after" -ge "$before" ] || [ "$timed" != ok ]; then
-    echo "landing eco: round $round set aside ($before shapes before, $after after, $places, timing guard $timed); the layout of round $((round - 1)) stands"
+    echo "landing eco: round $round set aside ($before shapes before, $after after, $places, timing guard $timed);" \
+      "the layout of round $((round - 1)) stands"
     break
   fi
   current=$build/landing_$round.def

@@ -7,6 +7,10 @@
 # LANDING_REPORTS     rule reports of this and earlier rounds, for the windows
 # LANDING_DRC         the router's violation report
 # LANDING_ROUTED      output DEF
+# LANDING_COMPLETE    1 where the listed nets keep their wiring and only
+#                     their cut landings are routed again
+# LANDING_FAILED      with LANDING_COMPLETE, the listed nets left with
+#                     violations
 source flow/setup.tcl
 read_abstracts
 read_def $::env(LANDING_SCRATCH)
@@ -32,22 +36,84 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 source flow/reserved_eco.tcl
 set cells [llength [$block getInsts]]
 
-# A routed wire that the router writes as TAPER keeps no spacing to a
-# blockage (one was seen 10 nm from a blockage), so each reserved strip is
-# laid again widened by the trunk rule's Metal5 spacing, which keeps every
-# routed wire at double spacing from the strip's tracks.
 set rules [$block getNonDefaultRules]
 if {[llength $rules] != 1} {
   error "landing route: [llength $rules] non-default rules in the layout, the trunk rule alone expected"
 }
 set trunk_rule [lindex $rules 0]
-set strip_extra [[$trunk_rule getLayerRule $metal5] getSpacing]
+set complete [expr {[info exists ::env(LANDING_COMPLETE)] && $::env(LANDING_COMPLETE)}]
+
+# A routed wire that the router writes as TAPER keeps no spacing to a
+# blockage (one was seen 10 nm from a blockage), so each reserved strip is
+# laid again widened by the trunk rule's Metal5 spacing, which keeps every
+# routed wire at double spacing from the strip's tracks, and so are the held
+# trunk wires below. Where a net keeps its wiring, that wiring already lies
+# at the rule's spacing from its neighbours and the strips, and a blockage
+# grown into it would make the router rip it up. There the strips and held
+# trunk shapes are grown only near the counted shapes, where the new
+# landings run, and only where the grown shape stays a layer's spacing clear
+# of the kept wiring; the check route judges the rest on the real layout.
+set margin [ord::microns_to_dbu 10.0]
 lassign [rect_of [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
+set kept {}
+set metal4 [$tech findLayer Metal4]
+if {$complete} {
+  set areas {}
+  foreach shape [report_shapes [split [string trim $::env(LANDING_REPORTS)]]] {
+    if {[lindex $shape 0] in $names} {
+      lappend areas [grow [lindex $shape 2] $margin]
+    }
+  }
+  foreach name $names {
+    foreach shape [wire_shapes [$block findNet $name] [list $metal4 $metal5]] {
+      lassign $shape layer kind rect
+      foreach area $areas {
+        if {[gap $rect $area] == 0} {
+          lappend kept [list $layer $rect]
+          break
+        }
+      }
+    }
+  }
+} else {
+  set areas [list [list $die_x1 $die_y1 $die_x2 $die_y2]]
+}
+
+# whether a held shape, grown, lies near a landing and clear of kept wiring
+proc may_grow {layer rect} {
+  global areas kept
+  set near 0
+  foreach area $areas {
+    if {[gap $rect $area] == 0} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    return 0
+  }
+  foreach shape $kept {
+    lassign $shape kept_layer kept_rect
+    if {$kept_layer eq $layer && [gap $rect $kept_rect] < [$layer getSpacing]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set strip_extra [[$trunk_rule getLayerRule $metal5] getSpacing]
+set widened 0
 foreach strip $strips {
   lassign $strip sy1 sy2
-  odb::dbObstruction_create $block $metal5 $die_x1 [expr {$sy1 - $strip_extra}] $die_x2 [expr {$sy2 + $strip_extra}]
+  foreach area $areas {
+    lassign $area ax1 ay1 ax2 ay2
+    set rect [list [expr {max($die_x1, $ax1)}] [expr {$sy1 - $strip_extra}] [expr {min($die_x2, $ax2)}] [expr {$sy2 + $strip_extra}]]
+    if {![may_grow $metal5 $rect]} continue
+    odb::dbObstruction_create $block $metal5 {*}$rect
+    incr widened
+  }
 }
-puts "landing route: [llength $strips] reserved strips widened by [ord::dbu_to_microns $strip_extra] um"
+puts "landing route: $widened pieces of [llength $strips] reserved strips widened by [ord::dbu_to_microns $strip_extra] um"
 
 # windows
 # A counted landing gets its landing window (flow/landing_windows.tcl). Other
@@ -161,37 +227,58 @@ dict for {name rule_name} $held_rules {
   }
   foreach shape [upper_shapes [$block findNet $name]] {
     lassign $shape layer rect
-    odb::dbObstruction_create $block $layer {*}[grow $rect [dict get $extra $layer]]
+    set rect [grow $rect [dict get $extra $layer]]
+    if {![may_grow $layer $rect]} continue
+    odb::dbObstruction_create $block $layer {*}$rect
     incr grown
   }
 }
 puts "landing route: $grown Metal4 and Metal5 shapes of [dict size $held_rules] held trunk-rule nets laid again with the rule's spacing"
 
 # route
-global_route -allow_congestion
+# Cut landings are routed without guides, so that the router only closes
+# the opens and leaves the rest of the wiring where it is.
+if {!$complete} {
+  global_route -allow_congestion
+}
 # The router stops after its first passes: one that cannot settle a
 # violation against a window would otherwise rip up and lead round every
 # routed net for dozens of passes, down to Metal2.
 detailed_route -output_drc $::env(LANDING_DRC) -droute_end_iter 10 -bottom_routing_layer Metal4 -droute_time_limit 900 \
   -verbose 1 {*}$via_in_pin
 # Violations among the held shapes are the scratch layout's own (shapes
-# that the router would have merged), and those against a window go with
-# the window, so only those between a routed net and other wiring count.
+# that the router would have merged), and for whole routes those against a
+# window go with the window, so only those between a routed net and other
+# wiring count. A cut landing with any violation, against an obstruction
+# too, is left out of the splice (LANDING_FAILED), so that its net keeps the
+# wiring it had.
 set file [open $::env(LANDING_DRC)]
 set violations 0
+set failed {}
 foreach entry [lrange [split [string map {"violation type:" \x01} [read $file]] \x01] 1 end] {
-  if {[string match "*obstruction:*" $entry]} continue
+  if {!$complete && [string match "*obstruction:*" $entry]} continue
+  set counted 0
   foreach source [regexp -all -inline {net:\S+} $entry] {
-    if {[string range $source 4 end] in $names} {
-      incr violations
-      break
+    set name [string range $source 4 end]
+    if {$name in $names} {
+      set counted 1
+      if {$name ni $failed} {
+        lappend failed $name
+      }
     }
   }
+  incr violations $counted
 }
 close $file
 puts "landing route: $violations router violations on the routed nets"
-if {$violations} {
+if {$violations && !$complete} {
   error "landing route: $violations router violations on the routed nets, see $::env(LANDING_DRC)"
+}
+if {$complete} {
+  set file [open $::env(LANDING_FAILED) w]
+  puts -nonewline $file [join [lmap name $failed { string cat $name "\n" }] ""]
+  close $file
+  puts "landing route: [llength $failed] cut landings left as they were: $failed"
 }
 set unrouted {}
 foreach name $names {
