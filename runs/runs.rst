@@ -300,3 +300,13 @@ global router marked as over capacity. DRC counts the detailed router's violatio
      - 2,269 entries
      - 0
      - 1,806,108
+   * - 11
+     - release 1.2: the landing ECO with a timing guard on every round, ``clknet_0__001233_``'s landing routed alone on
+       its held trunk, the other 44 nets as in run 10; rule report 0 (``11_landing_eco.rst``)
+     - sign-off, PASS
+     - 0.150
+     - 0
+     - 0.030
+     - 2,269 entries
+     - 0
+     - 1,806,108

@@ -25,11 +25,11 @@ vp8_inter_eco,core_area_um2,6.41081e+06
 vp8_inter_eco,die_area_um2,6.48879e+06
 vp8_inter_eco,excepted_endpoints,6193
 vp8_inter_eco,exceptions,16
-vp8_inter_eco,hold_slack_ns,-0.002738
+vp8_inter_eco,hold_slack_ns,0.029898
 vp8_inter_eco,max_delays_ns,7.8
 vp8_inter_eco,period_ns,7.8125
-vp8_inter_eco,power_mw,105.732
-vp8_inter_eco,setup_slack_ns,0.150176
+vp8_inter_eco,power_mw,105.719
+vp8_inter_eco,setup_slack_ns,0.150359
 vp8_inter_eco,synth_cells,84653
 vp8_inter_eco,timed_endpoints,82515
-vp8_inter_eco,wire_length_um,7.30849e+06
+vp8_inter_eco,wire_length_um,7.30771e+06
