@@ -16,7 +16,7 @@ FLOW_COMMON := flow/setup.tcl flow/geometry.tcl $(FUNC_SDC) $(SRAM_VIEWS)
 
 .PHONY: test all synth floorplan place picture check early cts route eco final gds landing landing-scope landing-picture handoff lef clock-insertion doc-pictures signoff clean force
 
-all: place
+all:
 
 # Each stage keeps a sum of its inputs' contents, rewritten only when they
 # change, so a stage reruns only when an input's content does. The new sum
@@ -112,17 +112,18 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ > $(BUILD)/stream.log 2>&1
 
-# The released layout and its sign-off configuration. Release 1.1 is the
-# final layout; RELEASE=landing builds and signs off the landing ECO's
-# candidate instead. The hand-off views, sign-off and the own checks read the
-# layout that RELEASE names.
-RELEASE ?= final
+# The released layout and its sign-off configuration. Release 1.2 is the
+# landing ECO's layout; RELEASE=final builds and signs off release 1.1's
+# final layout instead. The hand-off views, sign-off and the own checks read
+# the layout that RELEASE names.
+RELEASE ?= landing
 SIGNOFF_CONFIG_final := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_landing := signoff/$(DESIGN)_eco.toml
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(RELEASE))
 ifeq ($(SIGNOFF_CONFIG),)
 $(error RELEASE must be final or landing)
 endif
+all: $(RELEASE)
 SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # landing ECO on the final layout

@@ -9,7 +9,7 @@ that stops with an error count as a miss.
 ``scripts/checks.mk`` gives one make target to each check and lists them in ``CHECKS``, which ``make signoff`` runs
 after sign-off. Each input is a make variable, so a check can be pointed at another file (for example
 ``make rule-report RULE_DEF=build/vp8_inter/route.def``). The layout inputs default to the layout that ``RELEASE`` in
-the Makefile names: ``final`` (release 1.1) unless it is set, ``landing`` for the landing ECO. Sign-off's output folder
+the Makefile names: ``landing`` (release 1.2, the landing ECO) unless it is set, ``final`` for release 1.1. Sign-off's output folder
 follows the configuration that ``RELEASE`` picks (``build/signoff/vp8_inter`` or ``build/signoff/vp8_inter_eco``).
 Logs go to ``build/checks``.
 

@@ -275,9 +275,9 @@ sign-off with all 29 checks that apply, and the bench runs named above are among
      - fixed, with the offset restated
      - sign-off electrical and slack; ``make sram-timing``
 
-The rule report's clock-shape count is the one rule miss that remains: 32 via landings at clock tree cells' pins in
-run 08 (20 in run 07, 97 in release 1.0 under the same reading). It is listed in ``signoff/pending``. Run 08 passed
-sign-off, with setup +0.150 ns at the slow corner. No finding of this review rests on the count.
+The rule report's clock-shape count was the one rule miss left in release 1.1: 32 via landings at clock tree cells'
+pins in run 08 (20 in run 07, 97 in release 1.0 under the same reading). Release 1.2's landing ECO (run 11) brings it
+to zero with sign-off passing, and it has left ``signoff/pending``. No finding of this review rests on the count.
 
 The reviewers found sound: the outline arithmetic (6.73 mm2), the macros' fit in their regions, the keep-out position,
 pins per edge, the bank mapping across tile edges, the six-tile bound for a window, the 523-cycle budget, the SRAM read

@@ -4,9 +4,9 @@ Integration notes
 ``vp8_inter`` is delivered as a hardened block of 2899.68 x 2237.76 um on IHP SG13G2. Its signals use Metal1 to
 Metal5, its power grid ends in vertical TopMetal1 straps that are its supply pins, and TopMetal2 is left to the chip.
 ``make handoff`` writes the views below into ``build/vp8_inter/handoff`` from the layout that the Makefile's
-``RELEASE`` names: release 1.1's final layout (run 08, commit 7253363) unless it is set. ``RELEASE=landing`` gives the
-views of the landing ECO's layout instead, which differs from release 1.1 in the wiring of 45 clock nets alone (run
-10); it is not a release (README).
+``RELEASE`` names: release 1.2, the landing ECO's layout (run 11, commit 7a216e7), unless it is set. It differs from
+release 1.1's final layout (run 08, commit 7253363), which ``RELEASE=final`` gives, in the wiring of 45 clock nets
+alone.
 The figures in this chapter come from run 04, the layout of commit 0598ee1, unless a table says otherwise.
 
 Hand-off views
@@ -403,9 +403,9 @@ The timing models were loaded by OpenSTA but not used in a chip-level timing run
 Run 08's ``make signoff`` wrote each corner's SPEF and timing model and ran ``make clock-insertion`` at all three
 corners, which gave the table above. Against release 1.0 the clock tree of run 08 is distributed by region (plan,
 Clock structure): the mean insertion delay at the slow corner is 1.73 ns (1.94 ns in release 1.0), and the SRAM
-clocks arrive 0.83 ns before the register mean on average. On the landing ECO's layout of run 10 (not a
-release) ``make clock-insertion`` at the slow corner gives registers of ``clk`` from 1.490 to 2.083 ns (mean 1.735 ns,
-skew 0.593 ns) and the SRAM clocks from 0.740 to 1.015 ns, the range that run 09's layout gave (mean 1.732 ns); one branch of the
-rerouted ``clknet_0__001233_`` clocks the reader's ``fill_entry`` flops 0.2 ns later at the fast corner, which is the
-hold miss that keeps it from release (README).
+clocks arrive 0.83 ns before the register mean on average. On release 1.2's layout (run 11) ``make clock-insertion``
+gives registers of ``clk`` from 1.490 to 2.083 ns at the slow corner (mean 1.735 ns, skew 0.592 ns), from 0.974 to
+1.427 ns at the typical one (mean 1.130 ns) and from 0.674 to 1.032 ns at the fast one (mean 0.782 ns, skew
+0.359 ns); the SRAM clocks and ``apb_clk`` are as in the table. The rerouted trunks move single registers by up to
+0.16 ns against release 1.1, which the chip's timing sees only through the views.
 

@@ -421,12 +421,13 @@ electrical check holds clocks to Liberty's fanout limit of 8. ``make final`` cop
 Landing ECO
 -----------
 
-The landing ECO is a metal-only ECO on release 1.1's routed layout, which ``make`` rebuilds with the flow unchanged.
+The landing ECO is a metal-only ECO on release 1.1's routed layout, which ``make`` rebuilds with the flow unchanged,
+and its result is release 1.2.
 It mends the clock landings that the rule report counts: a via stack on a clock tree cell's pin whose Metal1 to Metal3
 wiring reaches beyond the minimum-area landing of one cut. Most are a Via2 on the pin and a Via3 one or more Metal4
 steps away, joined by a Metal3 jog, because the Metal4 over the pin is taken within double spacing, mostly by another
 trunk passing over the cell or by the same cell's other stack (``make clock-landings`` gives the cause of each).
-``make landing`` builds it; ``RELEASE=landing`` makes the hand-off views, sign-off and the own checks read it.
+``make landing`` builds it, and the hand-off views, sign-off and the own checks read it unless ``RELEASE=final``.
 
 Scope. ``make landing-scope`` derives, once and before any round, the nets that the ECO may route again, and writes
 them to ``flow/landing_scope.txt`` (generated, committed, with the digest of the final DEF that it came from; the ECO
