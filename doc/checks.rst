@@ -389,12 +389,12 @@ in its log, because their make targets would redo the failed stages side by side
 Run on a clean clone
 ~~~~~~~~~~~~~~~~~~~~
 
-CI was run once in full at commit dbbf21d, on a fresh clone with ``build`` linked to an empty folder, by
-``env HOME=$(mktemp -d) .ci/run``. The later commits change no step, and ``scripts/ci.sh`` only lost a thread count
-for the equivalence check that equalled the target's own. Every step passed. The flow and the sign-off layout checks
-after it make up the whole time, since every other step ended while one of them was still running. The aim of 30
-minutes is not met, because the flow alone takes 32 minutes. The per-step times of the sequential script were not
-kept, so only the totals can be compared.
+CI was run in full twice on a fresh clone with ``build`` linked to an empty folder, by
+``env HOME=$(mktemp -d) .ci/run``: at commit dbbf21d (the side-by-side script on a branch from 50ea812, whose CI
+files are those of 2d942a1) and at commit 2aee9d7, release 1.2's. Every step passed in both. The flow and the
+sign-off layout checks after it make up the whole time, since every other step ended while one of them was still
+running. The aim of 30 minutes is not met, because the flow alone takes 31 to 32 minutes. The per-step times of the
+sequential script were not kept, so only the totals can be compared.
 
 .. list-table::
    :header-rows: 1
@@ -408,56 +408,76 @@ kept, so only the totals can be compared.
    * - steps in groups side by side
      - clean clone at dbbf21d
      - 2,646
-
+   * - steps in groups side by side
+     - clean clone at 2aee9d7
+     - 2,538
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Time (s)
+     - dbbf21d (s)
+     - 2aee9d7 (s)
    * - ``cases_rebuilt``
      - 8
+     - 7
    * - ``signoff_function``
      - 431
+     - 424
    * - ``unit_control``
      - 28
+     - 29
    * - ``unit_mv_pred``
+     - 33
      - 33
    * - ``unit_pred_path``
      - 223
+     - 205
    * - ``unit_ref_fetch``
      - 291
+     - 294
    * - ``unit_win_asm``
      - 22
+     - 25
    * - ``model_selftest``
+     - 0
      - 0
    * - ``checks_selftest``
      - 10
+     - 11
    * - ``flow``
      - 1,906
+     - 1,853
    * - ``abstract``
+     - 3
      - 3
    * - ``abstract_check``
      - 0
+     - 0
    * - ``floorplan_check``
+     - 3
      - 3
    * - ``early``
      - 143
+     - 137
    * - ``equivalence``
      - 191
+     - 159
    * - ``signoff_layout``
      - 740
+     - 684
    * - whole run
      - 2,646
+     - 2,538
 
-The machine's busy cores and memory in use were sampled every 5 s during the run. Beside the flow the busy cores
+The machine's busy cores and memory in use were sampled every 5 s during the run at dbbf21d. Beside the flow the busy cores
 averaged 4.7 and reached 14.3, with at most 9.2 GB in use. After the flow they averaged 7.9 and reached all 15 in 3 of
 148 samples, with at most 18.2 GB in use.
 
 A failing step
 ~~~~~~~~~~~~~~
 
-The parallel form was seen to fail on a copy of the branch at commit 0069c07, whose build folder held the flow results
+The parallel form was seen to fail on a copy of the branch at commit 0069c07 (CI files as in 4e4f79d), whose build folder held the flow results
 of the clean-clone run (the flow step then only wrote the GDS and picture again). In the copy, the control bench's
 counter reference in ``tests/unit/control/control_tb.sv`` counted every header error twice:
 

@@ -51,8 +51,8 @@ Closed: the acceptance (run 11: SIGNOFF PASS with four zeros in the rule report)
 trunk whose whole route had delayed a branch, a timing guard on every round of the ECO (seen failing on run 10's
 layout), the flow's last timing set up as sign-off's (setup read 0.074 ns below sign-off's, hold within 7 ps in runs
 08, 10 and 11), the clock structure planned from the floorplan (no net above the region roots in the street or within 20 um of
-the keep-out), the reviewed plan (C1 to C13 in the design review), and CI's steps run side by side (2,646 s on a
-clean clone at commit dbbf21d, from 5,171 s; [doc/checks.rst](doc/checks.rst)).
+the keep-out), the reviewed plan (C1 to C13 in the design review), and CI's steps run side by side (2,538 s on a
+clean clone at commit 2aee9d7, from 5,171 s; [doc/checks.rst](doc/checks.rst)).
 
 Open:
 
@@ -60,7 +60,7 @@ Open:
   behind a gate in the channel against the descriptor FIFO in the lane field. Setup and hold pass with it.
 - Clock gates whose registers span regions (the filter lanes') keep one gate, so 13 nets of their trees pass within
   20 um of the keep-out. Cloning them per region is left open.
-- CI's aim of 30 minutes: the flow alone takes 32 minutes at eight threads.
+- CI's aim of 30 minutes: the flow alone takes 31 minutes at eight threads.
 - The landing ECO still routes 44 trunks whole, 4.3 mm longer than before over the 45 routed nets; its cut landings
   (the method that keeps a trunk) failed on spacing where a landing needs a blocking trunk moved (run 11's trials).
 
