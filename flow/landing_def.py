@@ -56,6 +56,12 @@ def block_name(block):
     return block[0].split()[1]
 
 
+def def_units(lines):
+    """Database units a micron, from a DEF's UNITS line."""
+    return int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
+                    for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+
+
 def layer_widths(tech_lef):
     widths = {}
     layer = None
@@ -215,8 +221,7 @@ def hold(source, nets_file, scratch, tech_lef, rules_file, kept_file=None):
     lines = read_lines(source)
     targets = set(read_lines(nets_file)) - {""}
     regular = set(read_lines(kept_file)) - {""} if kept_file else set()
-    dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                   for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+    dbu = def_units(lines)
     widths = layer_widths(tech_lef)
     net_start, net_end = section(lines, "NETS")
     special_start, special_end = section(lines, "SPECIALNETS")
@@ -280,8 +285,7 @@ def hold(source, nets_file, scratch, tech_lef, rules_file, kept_file=None):
 
 def cut(source, shapes_file, target, tech_lef):
     lines = read_lines(source)
-    dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                   for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
+    dbu = def_units(lines)
     if dbu != 1000:
         raise SystemExit(f"landing def: {source} has {dbu} units a micron, 1000 expected")
     shapes = {}

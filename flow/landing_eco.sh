@@ -47,6 +47,11 @@ timing() {
   done
 }
 
+# total wire length (um) of the listed nets in a lengths file
+wire_sum() {
+  awk 'FILENAME == ARGV[1] { routed[$1] = 1; next } ($1 in routed) { sum += $2 } END { printf "%.1f", sum }' "$1" "$2"
+}
+
 # The guard line of a layout against the final one: worst setup and hold,
 # wire of the routed nets, largest change of register clock arrival. It
 # fails on negative setup or on hold below the margin.
@@ -54,10 +59,8 @@ guard() {
   local label=$1 nets=$2 setup hold wire reference fast slow
   setup=$(cat "$build"/guard_"$label"_*_slow.slack | awk '{ print $2 }' | sort -g | head -n 1)
   hold=$(cat "$build"/guard_"$label"_*_fast.slack | awk '{ print $4 }' | sort -g | head -n 1)
-  wire=$(awk 'FILENAME == ARGV[1] { routed[$1] = 1; next } ($1 in routed) { sum += $2 } END { printf "%.1f", sum }' \
-    "$nets" "$build/guard_${label}_func_slow.lengths")
-  reference=$(awk 'FILENAME == ARGV[1] { routed[$1] = 1; next } ($1 in routed) { sum += $2 } END { printf "%.1f", sum }' \
-    "$nets" "$build/guard_final_func_slow.lengths")
+  wire=$(wire_sum "$nets" "$build/guard_${label}_func_slow.lengths")
+  reference=$(wire_sum "$nets" "$build/guard_final_func_slow.lengths")
   for corner in fast slow; do
     join <(sort "$build/guard_final_func_$corner.arrivals") <(sort "$build/guard_${label}_func_$corner.arrivals") \
       | awk -v corner=$corner '{ change = $3 - $2; if (change * change > largest * largest) { largest = change; pin = $1 } }
@@ -79,6 +82,7 @@ if [ -z "$expected" ] || [ "$expected" != "$actual" ]; then
 fi
 grep -v '^#' "$scope" | awk '{ print $1 }' | sort -u > "$build/landing_scope_nets.txt"
 echo "landing eco: scope of $(wc -l < "$build/landing_scope_nets.txt") nets"
+grep -v '^#' flow/landing_cut.txt | awk '{ print $1 }' | sort -u > "$build/landing_cut_nets.txt"
 
 timing "$build/final.def" "$build/eco" final
 
@@ -115,7 +119,6 @@ for round in $(seq 1 $rounds); do
   fi
   whole=$build/landing_whole_$round.txt
   landings=$build/landing_landings_$round.txt
-  grep -v '^#' flow/landing_cut.txt | awk '{ print $1 }' | sort -u > "$build/landing_cut_nets.txt"
   { grep -v '^#' "$scope" | awk -v reasons="^($reasons)\$" 'NR == FNR { shape[$1] = 1; next } ($2 ~ reasons && $3 in shape) { print $1 }' \
       "$offenders" -
     cat "$offenders"; } | sort -u | { grep -vxF -f "$build/landing_cut_nets.txt" || true; } > "$whole"
