@@ -83,7 +83,7 @@ two-entry skid buffer at the port, so no combinational path runs from an input p
      - scan chains; ``scan_out`` is 0 while ``scan_en`` is low
 
 The AXI master uses a single ID, so the ID signals are omitted and responses return in order. Up to four reads are
-outstanding. ``m_axi_rready`` is high while a read is outstanding.
+outstanding. ``m_axi_rready`` is high while a read is outstanding and may be high at other times.
 
 Reference frames in memory
 --------------------------
@@ -193,9 +193,11 @@ beats in the reference decoder's block order (luma blocks 0 to 15 in raster orde
 header beats.
 
 At eight lanes and on cache hits, an unsplit macroblock leaves every 120 cycles or better and a fully split one within
-240. The cycles of a macroblock are bounded by the larger of its window-buffer entries (68 unsplit, 216 fully split in
-six-tap mode) and its filter results divided by the number of lanes, plus the pipeline fill. The budget for 1080p30 at
-128 MHz is 523 cycles a macroblock on average.
+240. At four lanes the figures are 240 and 480. At twelve lanes an unsplit macroblock leaves every 80 cycles or better
+and a fully split one within 240, not the 160 that scaling gives, because its 216 window-buffer entries bind. The cycles
+of a macroblock are bounded by the larger of its window-buffer entries (68 unsplit, 216 fully split in six-tap mode) and
+its filter results divided by the number of lanes, plus the pipeline fill. The budget for 1080p30 at 128 MHz is 523
+cycles a macroblock on average.
 
 Registers
 ---------
@@ -221,7 +223,7 @@ APB3, 32-bit registers at byte addresses, zero wait states. ``apb_pready`` is lo
      - STATUS
      - read
      - bit 0 commit pending (a commit or a reload), bit 1 reload pending, bit 2 engine idle, bit 3 configuration
-       loaded (bits 2 and 3 from the latest status snapshot, see `Status snapshots`_)
+       loaded (bits 2 and 3 from the latest status snapshot, see `Status snapshots`_); bits 31:4 read 0
    * - 0x010 + 4 x (3 x slot + plane)
      - BASE
      - read, write
@@ -229,7 +231,8 @@ APB3, 32-bit registers at byte addresses, zero wait states. ``apb_pready`` is lo
    * - 0x040
      - MB_COUNT
      - read
-     - macroblocks sent (status snapshot)
+     - inter macroblocks whose last beat has entered the prediction port's two-entry buffer, at most one more than
+       those whose last beat has been accepted (status snapshot)
    * - 0x044
      - MISS_COUNT
      - read
@@ -237,7 +240,8 @@ APB3, 32-bit registers at byte addresses, zero wait states. ``apb_pready`` is lo
    * - 0x048
      - ERROR_COUNT
      - read
-     - bits 15:0 AXI bursts with an error response, bits 31:16 header beats discarded
+     - bits 15:0 AXI bursts with an error response or with an ``m_axi_rlast`` that disagrees with the burst length,
+       bits 31:16 header beats discarded
 
 Any other address, and a write to a read-only register, completes with ``apb_pslverr`` and changes nothing. A BASE
 write while a commit or reload is pending completes with ``apb_pslverr`` and changes nothing. Counters wrap.
@@ -249,9 +253,11 @@ BASE writes land in shadow registers in the APB domain. A CONTROL write starts a
 acknowledge handshake to the core, which copies the shadow registers into its own configuration. The copy lands only
 between frames: before the first frame after a reset, or once every macroblock of the current frame has been accepted
 and every prediction of it has left the block. While a commit is pending, the next frame beat is held at the header
-port, so new bases apply exactly from the first frame beat after the commit. Macroblocks of the current frame keep
-flowing while the commit waits. The commit completes (STATUS bit 0 falls) a few cycles of each clock after the copy
-lands. Status and counters return through a second four-phase handshake that repeats continuously.
+port, so new bases apply exactly from the first frame beat that the parser takes once the request has reached the core,
+at the third or fourth ``clk`` edge after the ``apb_clk`` edge that decodes the CONTROL write. That can be a frame beat
+that the port accepted before the CONTROL write and still holds. Macroblocks of the current frame keep flowing while the
+commit waits. The commit completes (STATUS bit 0 falls) a few cycles of each clock after the copy lands. Status and
+counters return through a second four-phase handshake that repeats continuously.
 
 Status snapshots
 ----------------
@@ -262,10 +268,14 @@ continuously, about every 17 ``clk`` cycles at the nominal clocks, and each regi
 snapshot.
 
 The engine is idle when no header beat that it has taken from the port is still being worked on, no read is
-outstanding and no prediction beat is waiting at the port. A beat spends the cycle after the edge that accepts it in the
-port register, where it does not yet count. Note that idle is not the same as between frames, because the engine is
-also idle inside a frame while it waits for the next header beat. For a beat accepted at edge n and a snapshot taken at
-edge s, the following rules hold exactly.
+outstanding and no prediction beat is waiting at the port. A beat waits in the port register from the edge that
+accepts it until the parser takes it, at least one cycle, and does not count there. While a pending commit holds a
+frame beat there, the engine therefore reads idle once the previous frame has left, although that beat and at most one
+beat behind it have been accepted. A macroblock that waits for its delta beats is still being worked on. Note that idle
+is not the same as between frames, because the engine is also idle inside a frame while it waits for the next
+macroblock beat. For a beat that the port accepts at edge n and the parser takes at edge n + 1, and a snapshot taken at
+edge s, the following rules hold exactly. A beat that waits longer in the port register is counted as many cycles
+later.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +333,8 @@ Where requests meet
      - The fill is written in that cycle and the read is issued in a later cycle, unchanged. A fill beat that writes
        neither of a row's banks does not delay it (see `Cache banks`_).
    * - Commit and frame beat
-     - The frame beat waits until the copy has landed and then uses the new configuration.
+     - A frame beat that the parser has not taken when the request reaches the core waits until the copy has landed
+       and then uses the new configuration (see `Configuration commit`_).
    * - Commit while a frame is open
      - The copy waits until the frame's last macroblock has left. The next frame beat waits for the copy.
    * - Reload after a core reset and a BASE write

@@ -105,13 +105,13 @@ has drained, no entry is pinned, and the frame beat makes every tag unmatchable.
 one is left, so a tile of the frame is replaced only once the frame has read more than 64 distinct tiles. Reads
 after the next frame beat are not counted, because they may belong to either frame.
 
-Two runs check rules of the interface chapter that only cycle timing shows. The ``protocol`` run dates status
-snapshots. Its last frames are frame beats without macroblocks, each followed by eight beats of kind 0, and the port
-takes one a cycle. ERROR_COUNT counts a beat discarded at edge n from the snapshot at edge n + 3, so a count fixes the
-snapshot edge to one edge, or to two where a frame beat interrupts the discards. A STATUS read between two equal
-ERROR_COUNT reads belongs to the same snapshot, because the count rises from one snapshot to the next. Bit 2 of such a
-read must be 0 when every possible edge lies 2 to 6 edges after a frame beat and 1 when every one lies outside that
-span.
+Two runs check rules of the interface chapter that only cycle timing shows. The ``protocol`` run dates status snapshots.
+Its last frames are frame beats without macroblocks, each followed by eight beats of kind 0, and the port takes one a
+cycle. ERROR_COUNT counts a beat that the port accepts at edge n from the snapshot at edge n + 3, because the parser,
+waiting for a header beat, takes each at edge n + 1. A count therefore fixes the snapshot edge to one edge, or to two
+where a frame beat interrupts the discards. A STATUS read between two equal ERROR_COUNT reads belongs to the same
+snapshot, because the count rises from one snapshot to the next. Bit 2 of such a read must be 0 when every possible edge
+lies 2 to 6 edges after a frame beat and 1 when every one lies outside that span.
 
 The ``throughput`` run ends with the bank probe, on a 5 x 1 bilinear frame whose first two macroblocks point far
 beyond the bottom right corner. Every luma row of their windows reads bank 5 alone and every chroma row bank 4, which

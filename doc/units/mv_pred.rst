@@ -43,7 +43,7 @@ Ports
      - one-cycle pulse for each discarded beat
    * - ``idle``
      - out
-     - no macroblock in progress and no command in the output register
+     - no macroblock in progress or waiting for its delta beats, and no command in the output register
    * - ``scan_en``, ``test_mode``
      - in
      - clock-gate test enable, SRAM disable

@@ -129,9 +129,9 @@ Victims are taken from the table as it stood at the start of the cycle, in this 
 #. unpinned valid entries from the round-robin pointer up to entry 63;
 #. unpinned valid entries from entry 0 up to the pointer.
 
-The first and second entries in this order (victims a and b) come from one prefix network, so they are always
-distinct. Two misses in one tile row take a and b. A single miss takes a, unless the other column of the row hits
-a, in which case it takes b. After any miss the pointer moves to the entry above a.
+The first and second entries in this order (victims a and b) come from one prefix network, so they are always distinct.
+Two misses in one tile row take a (first tile column) and b (second). A single miss takes a, unless the other column of
+the row hits a, in which case it takes b. After any miss the pointer moves to the entry above a.
 
 Every entry that a tile row resolves, hit or miss, has its pin count incremented. The window queue holds eight
 windows of at most six tiles, so at most 48 entries are pinned and at least 16 are free, and two victims always

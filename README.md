@@ -30,7 +30,7 @@ or moved, and a timing guard judges every round. Run 10's ECO, which routed that
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, slow corner (1.08 V, 125 C) | 7.8125 ns, setup and hold in both modes at every corner | setup +0.150 ns, hold +0.030 ns (fast corner) | sign-off, run 11 |
-| Throughput, sustained workload | at most 523 cycles a macroblock | 140 (unsplit 81, fully split 231) | sign-off bench (test=workload and test=throughput), run 11 |
+| Throughput | at most 523 cycles a macroblock on average; at twelve lanes and on cache hits an unsplit macroblock every 80 cycles and a fully split one within 160 (120 and 240 at eight lanes, scaled inversely with the lanes) | 140 cycles a macroblock in the workload run (first frame beat to last prediction beat over all 297 macroblocks, intra included; memory latency 40 cycles, 42% of windows missing). Throughput run, six-tap, memory latency 40 cycles, from the first to the last macroblock completed, so later misses are included: unsplit 81, fully split 231. Fully split macroblocks miss 160: their 216 window-buffer entries are read one a cycle whatever the lane count, so they keep the eight-lane 240. The unsplit figure on hits alone is not measured; its bound is 68 entries plus the pipeline fill | sign-off bench (test=workload, test=throughput), run 11 |
 | Cells | about 100,000 planned, `LANES` 4 to 12 | 84,653 synthesized at `LANES` 12; 106,301 placed | sign-off size and placement, run 11 |
 | Die area | at most 6,490,000 um2 (goal) | 6,488,788 um2 (2899.68 x 2237.76 um, 1.296:1) | sign-off placement, run 11 |
 | Utilization at the floorplan | 55% | 54.88% | own check, run 11 |
@@ -61,6 +61,9 @@ Open:
 - Clock gates whose registers span regions (the filter lanes') keep one gate, so 13 nets of their trees pass within
   20 um of the keep-out. Cloning them per region is left open.
 - CI's aim of 30 minutes: the flow alone takes 31 minutes at eight threads.
+- Fully split macroblocks at twelve lanes: 231 cycles in the throughput run against the 160 that scaling the
+  specification's eight-lane figure gives, because their 216 window-buffer entries bind (design review, R9); within
+  the eight-lane 240.
 - The landing ECO still routes 44 trunks whole, 4.3 mm longer than before over the 45 routed nets; its cut landings
   (the method that keeps a trunk) failed on spacing where a landing needs a blocking trunk moved (run 11's trials).
 
