@@ -61,9 +61,8 @@ Open:
 - Clock gates whose registers span regions (the filter lanes') keep one gate, so 13 nets of their trees pass within
   20 um of the keep-out. Cloning them per region is left open.
 - CI's aim of 30 minutes: the flow alone takes 31 minutes at eight threads.
-- Fully split macroblocks at twelve lanes: 231 cycles in the throughput run against the 160 that scaling the
-  specification's eight-lane figure gives, because their 216 window-buffer entries bind (design review, R9); within
-  the eight-lane 240.
+- Fully split macroblocks at twelve lanes miss the scaled 160 cycles (231; reason in the throughput row above and
+  design review, R9).
 - The landing ECO still routes 44 trunks whole, 4.3 mm longer than before over the 45 routed nets; its cut landings
   (the method that keeps a trunk) failed on spacing where a landing needs a blocking trunk moved (run 11's trials).
 
