@@ -869,10 +869,10 @@ module vp8_inter_tb;
              baseline, baseline - request);
   endtask
 
-  // Status snapshots in mid-traffic. ERROR_COUNT dates a snapshot, because a discarded beat that the port accepts at
-  // edge n and the parser takes at edge n + 1 is counted from the snapshot taken at edge n + 3, and the last frames
-  // of the protocol case discard one beat a cycle around each frame beat, with the parser waiting for a header beat.
-  // A frame beat accepted at edge n by an idle engine keeps it busy in the snapshots taken at edges n + 2 to n + 6.
+  // Status snapshots in mid-traffic. ERROR_COUNT dates a snapshot, because a beat discarded at edge n is counted
+  // from the snapshot taken at edge n + 3, and the last frames of the protocol case discard one beat a cycle around
+  // each frame beat. A frame beat accepted at edge n by an idle engine keeps it busy in the snapshots taken at edges
+  // n + 2 to n + 6.
   localparam int COUNT_DELAY = 3;
   localparam int FRAME_BUSY_FIRST = 2;
   localparam int FRAME_BUSY_LAST = 6;
