@@ -14,10 +14,9 @@ The slave decodes a transfer at the clock edge that ends its setup phase. At tha
 ``pslverr``, and a write that is not refused updates its register. The access phase that follows completes with
 ``pready`` high, so every transfer takes two cycles. ``pready`` is a flop that is low in reset and high from the first
 ``apb_clk`` edge after the reset is released. A transfer whose setup phase falls while the APB domain is still in reset
-therefore sees ``pready`` low in its access phase. The slave decodes that access phase at the first edge out of reset
-and completes it one cycle later, so the master sees wait states and correct data. A transfer that the master still
-holds at the first ``apb_clk`` edge out of reset is decoded there and takes effect. A write that was decoded before the
-reset and is not held is cleared with the shadow registers.
+therefore sees ``pready`` low in its access phase, that is wait states, and then correct data: any transfer that the
+master still holds at the first ``apb_clk`` edge out of reset is decoded at that edge, takes effect there and completes
+one cycle later. A write that was decoded before the reset and is not held is cleared with the shadow registers.
 
 .. list-table::
    :header-rows: 1
